@@ -1,0 +1,45 @@
+{
+  "top": "bazarduzu_icic",
+  "files": [
+    "rtl/sram_sp_512x64.v",
+    "rtl/sram_tp_512x16.v",
+    "rtl/sram_sp_512x32.v",
+    "rtl/icic_clock_gate.v",
+    "rtl/icic_sync.v",
+    "rtl/icic_reset_sync.v",
+    "rtl/icic_regen.v",
+    "rtl/icic_branch.v",
+    "rtl/icic_combine.v",
+    "rtl/icic_slicer.v",
+    "rtl/icic_sequencer.v",
+    "rtl/icic_output.v",
+    "rtl/icic_regs.v",
+    "rtl/bazarduzu_icic.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.547, "target_ns": 8.547},
+    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "tb_bazarduzu_icic",
+    "files": ["tb/tb_bazarduzu_icic.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/icic_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bazarduzu_icic.sdc"]},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

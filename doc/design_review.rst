@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+specification now carries (or the reason for none), and the test or run that
+covers it. Runs named ``+test=NAME`` are runs of the top-level testbench.
+Rows R18 to R22 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The load pass reached the loop sooner than a sweep. With passes back
+       to back, sweep 1 read a single-port bank in a cycle in which the load
+       still wrote it, or two carriers shared a loop slot.
+     - serious
+     - Every pass has the same depth from bank access to loop slot. The load
+       writes the bank from its capture register in the cycle in which a
+       sweep would read, and the column replaces the read data.
+     - RTL assertions (one access per bank per cycle, one carrier per loop
+       slot) in every run; ``+test=workload`` has no idle cycle between
+       passes
+   * - R2
+     - A first cut written to its own shorter depth and the regrouped loop
+       could not share an output trace, since the regrouped sweep reads
+       three cycles earlier.
+     - serious
+     - The specification fixes the read-ahead, the depth to the loop and the
+       output delay before the first cut, and the first cut pads its shorter
+       paths to that schedule.
+     - cycle-by-cycle output trace comparison of both cuts on every run,
+       recorded in the run records
+   * - R3
+     - Sweep 1 did not write its decisions, so sweep 2 used the load pass's
+       decisions for the carriers above.
+     - serious
+     - Sweep 1 overwrites each decision in place through port A after port B
+       has read it ahead.
+     - model comparison on ``+test=workload``; RTL assertion that no port
+       writes and reads one address in a cycle
+   * - R4
+     - An AHB write in the first cycle after a synchronized fabric reset
+       was answered OKAY while the registers were still held in reset, and
+       was lost.
+     - serious
+     - The fabric domain uses ``ahb_hresetn`` directly, released
+       synchronously by the system and timed by recovery and removal.
+     - ``+test=registers`` and ``+test=reset_fabric``: write and read in the
+       first cycle after the reset ends
+   * - R5
+     - Clearing and setting ENABLE in mid-symbol with a new SEG_LEN changed
+       the segment length within the symbol.
+     - serious
+     - A holding copy is taken when the synchronized ENABLE rises, and the
+       working copy at the first column of a symbol. STATUS.BUSY shows a
+       symbol in progress.
+     - ``+test=config``: disable, rewrite and enable in mid-symbol
+   * - R6
+     - An early ``sym_start`` dropped the unfinished segment's words, and
+       columns accepted in mid-symbol after ENABLE started a false symbol,
+       so the deinterleaver's word count drifted.
+     - serious
+     - Columns before the first ``sym_start`` are dropped. An early
+       ``sym_start`` completes the symbol with zero words to its length.
+       Sticky bits and counts record both.
+     - ``+test=sync``: word count per symbol and counts checked
+   * - R7
+     - The core's copy of the decision-gate threshold sat behind the root
+       gate of the combiner and slicer, which is closed between symbols, so
+       its capture saw no clock edge.
+     - serious
+     - Configuration copies, and the flops that the decision gate will add,
+       sit on the always-on tree.
+     - decision-gate revision run (not built yet)
+   * - R8
+     - The branch products did not fit through the 140 um gap between the
+       banks of a row (420 signals against about 350 tracks at Q = 2).
+     - serious
+     - The gap carries only the registered operands, 52 bits per branch.
+       Every product is formed in the central band.
+     - placed run: global route overflow, recorded in the run records
+   * - R9
+     - At Q = 3 the multipliers alone come near 27,000 cells.
+     - serious
+     - Q is chosen from the first synthesis count. The count compared with
+       the plan is the placed count without fill.
+     - trial synthesis and placement counts in the run records
+   * - R10
+     - The SRAM input hold of about 0.85 ns at the slow corner would need
+       about two delay cells on every data and address pin.
+     - minor
+     - SRAM clock pins are tapped about 0.8 ns ahead of the registers that
+       drive them.
+     - hold at the slow and fast corners in the sign-off run
+   * - R11
+     - The first column after an idle period was accepted while the branch
+       capture flops were still gated off, and was lost.
+     - minor
+     - ``in_ready`` stays low while the branch gates are closed, and rises
+       one cycle after ``in_valid`` opens them.
+     - ``+test=idle``: first column after a long idle checked against the
+       model
+   * - R12
+     - A reset of one domain alone returned a toggle to 0 while the other
+       side's compare flop held 1, which read as a false event.
+     - minor
+     - Events no longer cross as toggles. See R20 and R22.
+     - ``+test=reset_core``, ``+test=reset_fabric``: counts checked
+   * - R13
+     - With W = 0 every threshold is 0, so a tie fed back a corner decision.
+     - minor
+     - The table of a data or auxiliary carrier with W = 0 is ZERO, selected
+       by a register ahead of the loop. The tie rule of every threshold is
+       stated.
+     - ``+test=extremes``: all H = 0
+   * - R14
+     - Z/W was not saturated, so a large Y with a small H wrapped the 12-bit
+       soft symbol.
+     - minor
+     - The soft value is saturated symmetrically when the output word is
+       formed.
+     - ``+test=extremes``: largest Y with the smallest H
+   * - R15
+     - Gating every forward term for the decision gate came near the limit
+       of 300 instances.
+     - minor
+     - The weak-carrier flag joins the registered table select that already
+       forces S = 0.
+     - decision-gate revision run (not built yet)
+   * - R16
+     - A 150 um bound between the loop and the decision memory pins cannot
+       hold, since the pins spread over 400 um.
+     - minor
+     - Registers sit beside the memory pins, and the loop itself is placed
+       compactly.
+     - placed timing
+   * - R17
+     - Carriers 0 to Q-1 of a segment lose their lower neighbours, which are
+       still held from the previous segment.
+     - minor, no change
+     - The next segment is not loaded while a segment is swept, so the band
+       is cut at both edges alike and every segment stands alone. The
+       specification states the loss.
+     - stated in the specification
+   * - R18
+     - Settings changed between symbols took effect while the previous
+       symbol's tail was still in the pipeline and the output buffer, so its
+       drain and zero fill used the new length.
+     - serious
+     - The segment length and last-segment flag travel with every access,
+       and each output job carries its own word count, so a symbol's tail
+       keeps its settings.
+     - ``+test=config``: symbols of different lengths back to back
+   * - R19
+     - A pilot in a fade (W = 0) fed back zero, so its leakage into its
+       neighbours stayed in their Z.
+     - serious
+     - Only data and auxiliary carriers take table ZERO at W = 0. Pilots
+       always feed back their known value.
+     - ``+test=extremes``: pilot with H = 0 and a large D
+   * - R20
+     - Dropped columns in consecutive core cycles toggled an event twice
+       between two fabric samples, so the count was lost.
+     - serious
+     - The counts and their causes stay in the core. A continuous four-phase
+       handshake copies a held snapshot to the fabric, and the sticky bits
+       are set when a snapshot count rises.
+     - ``+test=sync``: runs of back-to-back drops counted exactly
+   * - R21
+     - The frozen clock tree had too few free sink places for the decision
+       gate's new flops: 18 on ``core_clk`` and 9 on ``fabric_clk``.
+     - serious
+     - The leaves that drive the configuration copies hold at most 6 sinks,
+       with at least 10 such leaves on ``core_clk`` and 5 on ``fabric_clk``.
+     - clock tree report of the base layout (not built yet)
+   * - R22
+     - With the receivers reset by the sender's reset, a reset that fell
+       just before a receiving edge could reach the event flop one cycle
+       before the reset synchronizer, and set a false sticky bit.
+     - serious
+     - Each side has a two-flop view of the other side's reset and masks the
+       handshake with it. The handshake synchronizers have three flops, so
+       the reset is always seen first. Receivers are reset only by their own
+       domain's reset.
+     - ``+test=reset_both`` at several offsets to the fabric clock

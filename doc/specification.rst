@@ -1,0 +1,337 @@
+Bazarduzu-ICIC specification
+============================
+
+Bazarduzu-ICIC removes the Doppler inter-carrier leakage of ISDB-T Mode 3
+symbols received on four antenna branches. It sits between the channel
+estimator and the deinterleaver of a mobile demodulator. A symbol is processed
+one segment at a time. Each segment is written into a bank and combined and
+sliced as it loads, then swept twice with successive cancellation at one
+carrier per cycle. The second sweep writes the output buffer, which the
+deinterleaver drains.
+
+The block is one flat level in IHP SG13G2 with twelve kit SRAMs. The core
+clock runs at 117 MHz and the register block at 50 MHz on the fabric clock.
+Ports and registers are specified in the interface description
+(``doc/interface.rst``); this document gives the function, the arithmetic,
+the schedule, the clocking and the floorplan.
+
+Signal model
+------------
+
+Carrier k of branch b carries three complex values from the channel
+estimator.
+
+======== ======================== =======================================
+value    format                   meaning
+======== ======================== =======================================
+Y_b[k]   10-bit signed I and Q    received carrier
+H_b[k]   8-bit signed I and Q     channel estimate
+D_b[k]   8-bit signed I and Q     channel change across one symbol
+======== ======================== =======================================
+
+The estimator scales its outputs so that, for a transmitted point X in
+decision units (see below), Y = H X / 32 plus leakage and noise. A change D
+of the channel over the symbol leaks into carrier k from carrier k-d with the
+coefficient K[d]/256, where K is the offset kernel of the linear-variation
+leakage model, sampled at 8 bits:
+
+====== ========== ==========
+d      K[d]       K[-d]
+====== ========== ==========
+1      j 41       -j 41
+2      j 20       -j 20
+3      j 14       -j 14
+====== ========== ==========
+
+K[d] is round(256 / (2 pi d)) on the imaginary axis. The real part at the
+Mode 3 FFT size of 8192 is below half a unit and is zero.
+
+Decision values
+---------------
+
+A decision S is a complex value with 8-bit signed I and Q. Each carrier has a
+decision table, chosen from its kind and modulation before the loop.
+
+========= ============================================ =======================
+table     carriers                                     levels of each axis
+========= ============================================ =======================
+ZERO      null carriers; data and auxiliary with W = 0 S = 0
+PILOT     known pilots (kind 1)                        I = +85 (pilot_value 0)
+                                                       or -85 (pilot_value 1),
+                                                       Q = 0
+AUX       TMCC and AC carriers (kind 2)                I = +85 or -85, Q = 0
+QPSK      data, modulation 0                           +-45
+QAM16     data, modulation 1                           +-20, +-61
+QAM64     data, modulation 2 and 3                     +-10, +-30, +-49, +-69
+========= ============================================ =======================
+
+The levels are 64 times the normalized ISDB-T constellation, rounded, and
+the pilot and auxiliary amplitude is 4/3 of 64. Modulation code 3 is
+reserved and sliced as 64QAM. Pilots always feed back their known value,
+whatever their channel power, since their leakage into the neighbours does
+not depend on H.
+
+Arithmetic
+----------
+
+For carrier k of a segment of N carriers, with Q = ``BAND_HALF_WIDTH``:
+
+.. code-block:: none
+
+   A[k]   = sum_b conj(H_b[k]) * Y_b[k]
+   W[k]   = sum_b |H_b[k]|^2
+   G_d[k] = sum_b conj(H_b[k]) * D_b[k-d]            for 0 < |d| <= Q
+   C_d[k] = K[d] * G_d[k]
+   Z[k]   = 2^13 * A[k] - sum_{0<|d|<=Q} C_d[k] * S[k-d]
+
+Neighbours outside the segment (k-d < 0 or k-d >= N) are zero, both their D
+and their S. The band is therefore cut at both edges of every segment, and
+carriers 0 to Q-1 lose their lower neighbours although those are still held
+from the previous segment. Every quantity is an exact integer, and no value
+is rounded or saturated before the output word is formed. Z fits in 35 bits
+and every threshold in 32, so the datapath uses 36-bit two's complement from
+the branch sums to the compare. The sum may be regrouped freely.
+
+S[j] depends on the pass:
+
+* load pass: S = 0 for every neighbour, so Z[k] = 2^13 A[k];
+* sweep 1: S[j] for j < k is the decision made for carrier j in this sweep,
+  and for j > k the decision of the load pass;
+* sweep 2: S[j] for j < k is this sweep's decision, and for j > k the
+  decision of sweep 1.
+
+Slicing
+-------
+
+Each axis of Z is sliced on its own against thresholds scaled by W. For an
+axis with signed points p_0 < p_1 < ... < p_{2M-1} (the levels of the table
+and their negatives), the thresholds are
+
+.. code-block:: none
+
+   t_i = 128 * (p_i + p_{i+1}) * W      for i = 0 .. 2M-2
+
+and the decision is p_n, where n is the number of thresholds t_i with
+Z >= t_i. A value equal to a threshold therefore takes the upper point. The
+middle threshold is zero, so Z = 0 decides the smallest positive level. AUX
+slices I alone with the single threshold 0 and decides Q = 0. PILOT and ZERO
+decide without looking at Z.
+
+The table of a carrier is ZERO when its kind is null, or when it is a data or
+auxiliary carrier with W = 0. This select is registered ahead of the loop.
+A decision is stored and fed back as its two 8-bit values. In the loop it is
+carried as a 3-bit index on each axis together with the table, which selects
+among precomputed multiples.
+
+Output word
+-----------
+
+Sweep 2 forms one output word for every carrier from its final Z and W.
+
+.. code-block:: none
+
+   soft  = sign(Z) * min(2047, floor((|Z| + 8 W) / (16 W)))   for each axis, W > 0
+   soft  = 0                                                  for W = 0
+   weight = min(255, floor(W / 256))
+
+A null carrier gives the all-zero word. The soft value is Z / W / 16 rounded
+half away from zero and saturated symmetrically, so a 64QAM point sits at
+16 times its level. ``out_data`` is {weight[7:0], soft Q[11:0], soft I[11:0]}.
+
+Segments, symbols and passes
+----------------------------
+
+A symbol has SEG_COUNT segments (13), each of SEG_LEN carriers (432) but the
+last, which has SEG_LAST_LEN (433). A symbol therefore has 5,617 carriers and
+gives exactly that many output words, in carrier order. SEG_LEN and
+SEG_LAST_LEN range from 16 to 511 and 512. The lower bound follows from the
+decision memory: port B reads carrier j three cycles after its bank access,
+and the pass before writes carrier j Q+11 cycles after its bank access, so a
+pass of N carriers needs N > Q + 8. 16 leaves margin at Q = 3.
+
+Every segment goes through three passes, back to back: load, sweep 1 and
+sweep 2. The next segment is not loaded while a segment is swept. Each pass
+accesses its bank once a cycle, carrier 0 first, with no gaps, except that
+the load pass waits for input columns, and sweep 2 waits at its start until
+the output memory of its parity has been emptied.
+
+A parity bit toggles at the start of every segment's load, independently of
+symbol boundaries (13 segments is odd). It selects the bank of each branch,
+the decision memory and the output memory of the segment.
+
+The load pass writes each accepted column into the bank of its parity in the
+cycle in which a sweep would read, and the column takes the place of the read
+data, so every pass has the same depth from bank access to loop slot. Its
+decisions go to the decision memory through port A. Sweep 1 reads the
+decisions of the load pass ahead through port B and writes its own in place
+through port A, after port B has read that address. Sweep 2 reads sweep 1's
+decisions, writes no decisions and writes the output memory.
+
+Input acceptance
+----------------
+
+``in_ready`` is high only in a load pass. A column is accepted on a clock
+edge at which ``in_valid`` and ``in_ready`` are both high.
+
+* Between symbols the branch clocks are stopped and ``in_ready`` is low. A
+  high ``in_valid`` opens the clocks, and ``in_ready`` rises in the next
+  cycle, when CTRL.ENABLE (as seen by the core) is 1.
+* After ENABLE rises, columns before the first with ``sym_start`` are
+  accepted and dropped, and each is counted in DROP_COUNT.
+* A column expected to start a symbol that lacks ``sym_start`` is accepted,
+  dropped and counted, and the core waits for the next ``sym_start``.
+* A ``sym_start`` that arrives on any other column of a symbol abandons the
+  segment in progress. The symbol in progress is completed with zero words
+  (weight 0) up to its length, after the words of its finished segments, and
+  the column that carried ``sym_start`` begins the next symbol. This counts
+  in EARLY_COUNT.
+* With ENABLE low, the core finishes the symbol in progress and then accepts
+  nothing.
+
+Configuration
+-------------
+
+The registers live in the fabric domain and can be written only while
+CTRL.ENABLE is 0. The core copies SEG_LEN, SEG_LAST_LEN and SEG_COUNT into
+a holding copy when its synchronized ENABLE rises, and the holding copy into
+the working copy when it accepts the first column of a symbol. A setting
+therefore never changes within a symbol. The segment length and the
+last-segment flag travel with every access through the pipeline, and the
+output buffer takes each symbol's length with its first segment, so the tail
+of one symbol, its drain and its zero fill keep their own settings while the
+next symbol loads with new ones.
+
+Schedule
+--------
+
+Cycles are counted from T, the clock edge at which a carrier's bank is
+accessed. The load pass accepts the column at T-2.
+
+========== =============================================== =================
+edge       registers                                       unit
+========== =============================================== =================
+T-2        sequencer access word; load capture register    sequencer, branch
+T-1        bank pin registers (address, enables, data)     branch, channel
+T          bank access                                     SRAM
+T+1        read register of each bank; load column         branch, channel
+T+2        transport register, window slot 0               branch, centre
+T+2+Q      carrier at the window centre                    branch
+T+3+Q      per-branch products                             regeneration
+T+4+Q      sums over branches: A, W, G_d                   combiner
+T+5+Q      C_d, thresholds, table; old decisions aligned   combiner
+T+6+Q      far terms (d < 0); multiples of C_1 and C_2     combiner
+T+7+Q      base: Z without the d = 1, 2 terms, less each   combiner
+           threshold (terms with d >= 3 join here)
+T+8+Q      near: the d = 2 term of S[k-2] joins            slicer
+T+9+Q      loop: decision of carrier k (L)                 slicer
+L+2        decision memory write, port A                   slicer
+L+17       output memory write (sweep 2)                   output
+========== =============================================== =================
+
+Port B of the decision memory reads carrier j at T_j+3, registers it beside
+the pins at T_j+4 and delivers it to the combiner at T_j+5. With Q = 2 the
+loop edge is T+11 and the output write T+28. The first cut of the loop
+keeps this schedule, with delay stages where its own logic is shorter.
+
+Each pass has a depth of Q+9 cycles from bank access to loop slot, and a
+carrier's output word is written Q+26 cycles after its sweep-2 access.
+
+The decision loop
+-----------------
+
+The decision of carrier k-1 is made in the cycle before that of carrier k and
+feeds Z[k] through C_1[k] S[k-1]. This is a loop of one cycle. It is never
+lengthened: successive cancellation needs S[k-1] of the same sweep.
+
+The coefficients C_d[k] do not depend on decisions and are formed ahead. The
+loop holds only a select among the precomputed multiples of C_1[k] by the
+levels of carrier k-1's table, one three-input addition against each
+precomputed base less its threshold, and the sign of each sum. The term of
+S[k-2] joins one cycle earlier in the same way, and the far terms and the
+thresholds earlier still.
+
+Throughput
+----------
+
+With the input always valid and the output always ready, a symbol takes
+3 x 5,617 = 16,851 access cycles, the pipeline depth of Q+26 cycles, the
+drain of the last segment (433 words, since the single-port output memory is
+read only after sweep 2 has written all of it) and a few cycles of wake-up
+and handshake, about 17,320 in all against the limit of 17,500. The
+testbench reports it as ``FIGURE symbol_cycles``.
+
+Clocks and resets
+-----------------
+
+======================= ========= ============================================
+clock                   period    function
+======================= ========= ============================================
+core_clk                8.547 ns  everything but the register block
+fabric_clk              20 ns     AHB-Lite slave and registers
+both, in shift mode     50 ns     scan shift
+======================= ========= ============================================
+
+The clocks are asynchronous. Levels cross through two-flop synchronizers and
+handshakes through three. Configuration crosses as held data qualified by the
+synchronized ENABLE. The counters and sticky causes stay in the core; a
+four-phase request and acknowledge handshake, which runs continuously,
+copies a held snapshot of them to the fabric, so a read never sees a count in
+transition. Each side sees the other's reset through a two-flop synchronizer
+of its own and masks the handshake with it. The acknowledge path has one flop
+more than the reset path, so a reset of the sender is seen before any
+acknowledge that it could have disturbed.
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the core domain. ``ahb_hresetn`` is released synchronously
+to ``fabric_clk`` by the system, is used directly in the fabric domain and
+is timed by recovery and removal.
+
+======================= ====================================== ==============
+reset                   effect                                  minimum low
+======================= ====================================== ==============
+core_rst_n alone        drops the symbol in progress, the       80 ns
+                        pipeline and the output memories'
+                        contents; counts return to 0; the
+                        registers keep their values
+ahb_hresetn alone       registers return to their defaults,     80 ns
+                        so ENABLE is 0; the core finishes
+                        the symbol in progress and stops
+both                    every register and count at reset       80 ns
+======================= ====================================== ==============
+
+80 ns is four fabric cycles. It covers the fabric's two-flop view of the
+core reset and the core's view of the fabric reset, and ten core cycles for
+the core's reset synchronizer and handshake flops. No port accepts a
+transfer while the logic behind it is in reset: ``in_ready`` and
+``out_valid`` are low, and AHB transfers are ignored.
+
+Clock gating
+------------
+
+Six root gates sit beside the clock root: one for each branch, one for the
+combiner and slicer, and one for the output path. The sequencer opens them
+when ``in_valid`` is seen between symbols and closes them when the pipeline
+and output buffer are empty. Synthesis infers further gates below them. The
+sequencer, the handshakes, the synchronizers and the configuration copies
+sit on the always-on tree. Every gate is ``sg13g2_slgcp_1`` with its test
+enable driven by ``scan_en``.
+
+Test
+----
+
+Scan is full, in 8 chains: chains 0 to 6 on ``core_clk`` and chain 7 on
+``fabric_clk``. ``test_mode`` bypasses the reset synchronizers and holds the
+SRAMs deselected. In shift mode ``scan_en`` and ``test_mode`` are 1.
+
+Decision gate
+-------------
+
+The register map reserves DECISION_GATE for a later revision, in which a
+data or auxiliary carrier whose W is below THRESHOLD x 256 feeds back zero in
+every pass, with an 8-bit THRESHOLD and an ENABLE bit. W is registered before
+the loop, so the weak flag joins the registered table select that already
+chooses ZERO, and nothing joins the loop path. Its new flops (9 in the
+fabric, a holding and a working copy of 9 in the core) join the always-on
+tree beside the configuration copies. For that, the clock tree leaves that
+drive the configuration copies hold at most 6 sinks, with at least 10 such
+leaves on ``core_clk`` and 5 on ``fabric_clk``.
