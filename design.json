@@ -18,18 +18,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.547, "target_ns": 8.547},
-    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.547,
+      "target_ns": 8.547
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tb_bazarduzu_icic",
-    "files": ["tb/tb_bazarduzu_icic.sv"],
+    "files": [
+      "tb/tb_bazarduzu_icic.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=bubbles +seed=1",
+      "+test=registers",
+      "+test=sync",
+      "+test=config",
+      "+test=extremes",
+      "+test=reset_core +seed=3",
+      "+test=reset_fabric +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=bubbles +case=sync +seed=2",
+      "+test=bubbles +case=config +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/icic_model.py",
@@ -39,7 +74,18 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bazarduzu_icic.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bazarduzu_icic.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,418 @@
+module icic_slicer #(
+  parameter integer BAND_HALF_WIDTH = 2
+) (
+  input  wire                 clk,
+  input  wire                 rst_n,
+  input  wire                 read_valid,
+  input  wire                 read_parity,
+  input  wire [8:0]           read_index,
+  output reg  [15:0]          old_decision,
+  output reg  [5:0]           loop_decision,
+  input  wire                 base_valid,
+  input  wire [1:0]           base_pass,
+  input  wire                 base_parity,
+  input  wire [8:0]           base_index,
+  input  wire [2:0]           base_table,
+  input  wire [1:0]           base_centre,
+  input  wire [17:0]          base_weight,
+  input  wire                 base_null,
+  input  wire [14*36-1:0]     base_z,
+  input  wire [239:0]         near_multiples,
+  input  wire                 near_q_zero,
+  input  wire [239:0]         loop_multiples,
+  input  wire                 loop_q_zero,
+  input  wire [63:0]          centre_h,
+  input  wire [63:0]          previous_d,
+  output reg  [1:0]           decision_write_enable,
+  output reg  [8:0]           decision_write_address_0,
+  output reg  [8:0]           decision_write_address_1,
+  output reg  [15:0]          decision_write_data_0,
+  output reg  [15:0]          decision_write_data_1,
+  output reg  [1:0]           decision_read_enable,
+  output reg  [8:0]           decision_read_address_0,
+  output reg  [8:0]           decision_read_address_1,
+  input  wire [15:0]          decision_read_data_0,
+  input  wire [15:0]          decision_read_data_1,
+  output reg                  result_valid,
+  output reg                  result_parity,
+  output reg  [8:0]           result_index,
+  output reg                  result_null,
+  output reg  signed [35:0]   result_z_i,
+  output reg  signed [35:0]   result_z_q,
+  output reg  [17:0]          result_w
+);
+
+  localparam [2:0] TABLE_ZERO = 3'd0;
+  localparam [2:0] TABLE_PILOT = 3'd1;
+  localparam [2:0] TABLE_AUX = 3'd2;
+  localparam [2:0] TABLE_QPSK = 3'd3;
+  localparam [2:0] TABLE_QAM16 = 3'd4;
+  localparam [2:0] TABLE_QAM64 = 3'd5;
+
+  localparam signed [35:0] BEYOND = 36'sh4_0000_0000;
+
+  // the first cut rebuilds C_1 S[k-1] from the branch operands six cycles late
+  localparam integer OPERAND_DELAY = 6;
+
+  integer axis;
+  integer slot;
+  integer stage;
+  integer branch;
+
+  function [29:0] select_multiple;
+    input [119:0] multiples;
+    input [1:0]   magnitude;
+    begin
+      case (magnitude)
+        2'd0:    select_multiple = multiples[29:0];
+        2'd1:    select_multiple = multiples[59:30];
+        2'd2:    select_multiple = multiples[89:60];
+        default: select_multiple = multiples[119:90];
+      endcase
+    end
+  endfunction
+
+  function [35:0] widen;
+    input [29:0] value;
+    begin
+      widen = {{6{value[29]}}, value};
+    end
+  endfunction
+
+  // index from the compares of one axis, thermometer coded around slot 3
+  function [2:0] encode;
+    input [6:0] above;
+    begin
+      if (above[3]) begin
+        encode = {1'b1, above[5], above[4] ^ above[5] ^ above[6]};
+      end else begin
+        encode = {1'b0, !above[1], !(above[2] ^ above[1] ^ above[0])};
+      end
+    end
+  endfunction
+
+  // decision value of one axis
+  function [7:0] decision_value;
+    input [2:0] table_code;
+    input [2:0] index;
+    input       quadrature;
+    reg   [7:0] level;
+    begin
+      level = 8'd0;
+      case (table_code)
+        TABLE_PILOT, TABLE_AUX: level = quadrature ? 8'd0 : 8'd85;
+        TABLE_QPSK:             level = 8'd45;
+        TABLE_QAM16:            level = index[0] ? 8'd61 : 8'd20;
+        TABLE_QAM64: begin
+          case (index[1:0])
+            2'd0:    level = 8'd10;
+            2'd1:    level = 8'd30;
+            2'd2:    level = 8'd49;
+            default: level = 8'd69;
+          endcase
+        end
+        default:                level = 8'd0;
+      endcase
+      decision_value = index[2] ? level : -level;
+    end
+  endfunction
+
+  // port B read-ahead
+  reg [15:0] decision_read [0:1];
+  reg        read_parity_pins;
+  reg        read_parity_access;
+  reg        read_parity_read;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_read_enable <= 2'b00;
+      decision_read_address_0 <= 9'd0;
+      decision_read_address_1 <= 9'd0;
+      read_parity_pins <= 1'b0;
+      read_parity_access <= 1'b0;
+      read_parity_read <= 1'b0;
+      decision_read[0] <= 16'd0;
+      decision_read[1] <= 16'd0;
+      old_decision <= 16'd0;
+    end else begin
+      decision_read_enable[0] <= read_valid && !read_parity;
+      decision_read_enable[1] <= read_valid && read_parity;
+      if (read_valid && !read_parity) begin
+        decision_read_address_0 <= read_index;
+      end
+      if (read_valid && read_parity) begin
+        decision_read_address_1 <= read_index;
+      end
+      read_parity_pins <= read_parity;
+      read_parity_access <= read_parity_pins;
+      read_parity_read <= read_parity_access;
+      decision_read[0] <= decision_read_data_0;
+      decision_read[1] <= decision_read_data_1;
+      old_decision <= read_parity_read ? decision_read[1] : decision_read[0];
+    end
+  end
+
+  // terms of an earlier carrier from its multiples and index, per axis {carry b, carry a, b, a}
+  function [73:0] neighbour_terms;
+    input [239:0] multiples;
+    input         q_zero;
+    input [5:0]   decision;
+    input         quadrature;
+    reg           positive_i;
+    reg           positive_q;
+    reg           negative_q;
+    reg   [29:0]  first;
+    reg   [29:0]  second;
+    reg           invert_first;
+    reg           invert_second;
+    begin
+      positive_i = decision[2];
+      positive_q = decision[5] && !q_zero;
+      negative_q = !decision[5] && !q_zero;
+      if (quadrature) begin
+        first = select_multiple(multiples[119:0], decision[4:3]) & {30{!q_zero}};
+        second = select_multiple(multiples[239:120], decision[1:0]);
+        invert_first = positive_q;
+        invert_second = positive_i;
+      end else begin
+        first = select_multiple(multiples[119:0], decision[1:0]);
+        second = select_multiple(multiples[239:120], decision[4:3]) & {30{!q_zero}};
+        invert_first = positive_i;
+        invert_second = negative_q;
+      end
+      neighbour_terms = {invert_second, invert_first,
+                         widen(second) ^ {36{invert_second}},
+                         widen(first) ^ {36{invert_first}}};
+    end
+  endfunction
+
+  // near stage: the term of S[k-2] joins
+  wire [73:0] near_terms_i = neighbour_terms(near_multiples, near_q_zero, loop_decision, 1'b0);
+  wire [73:0] near_terms_q = neighbour_terms(near_multiples, near_q_zero, loop_decision, 1'b1);
+
+  reg [14*36-1:0] near_z_next;
+  reg [73:0]      near_terms;
+
+  always @* begin
+    for (axis = 0; axis < 2; axis = axis + 1) begin
+      near_terms = (axis == 0) ? near_terms_i : near_terms_q;
+      for (slot = 0; slot < 7; slot = slot + 1) begin
+        near_z_next[36*(7*axis+slot) +: 36] = base_z[36*(7*axis+slot) +: 36] + near_terms[35:0]
+                                             + near_terms[71:36] + {35'd0, near_terms[72]}
+                                             + {35'd0, near_terms[73]};
+      end
+    end
+  end
+
+  reg [14*36-1:0] near_z;
+  reg             near_valid;
+  reg [1:0]       near_pass;
+  reg             near_parity;
+  reg [8:0]       near_index;
+  reg [2:0]       near_table;
+  reg [1:0]       near_centre;
+  reg [17:0]      near_weight;
+  reg             near_null;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_z <= {14*36{1'b0}};
+      near_valid <= 1'b0;
+      near_pass <= 2'd0;
+      near_parity <= 1'b0;
+      near_index <= 9'd0;
+      near_table <= TABLE_ZERO;
+      near_centre <= 2'b00;
+      near_weight <= 18'd0;
+      near_null <= 1'b0;
+    end else begin
+      near_z <= near_z_next;
+      near_valid <= base_valid;
+      near_pass <= base_pass;
+      near_parity <= base_parity;
+      near_index <= base_index;
+      near_table <= base_table;
+      near_centre <= base_centre;
+      near_weight <= base_weight;
+      near_null <= base_null;
+    end
+  end
+
+  // branch operands of the first cut
+  reg [63:0] operand_h [1:OPERAND_DELAY];
+  reg [63:0] operand_d [1:OPERAND_DELAY];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (stage = 1; stage <= OPERAND_DELAY; stage = stage + 1) begin
+        operand_h[stage] <= 64'd0;
+        operand_d[stage] <= 64'd0;
+      end
+    end else begin
+      operand_h[1] <= centre_h;
+      operand_d[1] <= previous_d;
+      for (stage = 2; stage <= OPERAND_DELAY; stage = stage + 1) begin
+        operand_h[stage] <= operand_h[stage-1];
+        operand_d[stage] <= operand_d[stage-1];
+      end
+    end
+  end
+
+  // loop: regenerate C_1[k] S[k-1] per branch, subtract, compare
+  reg [2:0] loop_table;
+
+  wire earlier_inside = (near_pass != 2'd0) && (near_index != 9'd0);
+  wire [7:0] earlier_i = decision_value(loop_table, loop_decision[2:0], 1'b0) & {8{earlier_inside}};
+  wire [7:0] earlier_q = decision_value(loop_table, loop_decision[5:3], 1'b1) & {8{earlier_inside}};
+
+  reg signed [35:0] s_i;
+  reg signed [35:0] s_q;
+  reg signed [35:0] h_i;
+  reg signed [35:0] h_q;
+  reg signed [35:0] d_i;
+  reg signed [35:0] d_q;
+  reg signed [35:0] e_r;
+  reg signed [35:0] e_q;
+  reg signed [35:0] f_r;
+  reg signed [35:0] f_q;
+  reg signed [35:0] regenerated_i;
+  reg signed [35:0] regenerated_q;
+
+  always @* begin
+    s_i = {{28{earlier_i[7]}}, earlier_i};
+    s_q = {{28{earlier_q[7]}}, earlier_q};
+    regenerated_i = 36'sd0;
+    regenerated_q = 36'sd0;
+    for (branch = 0; branch < 4; branch = branch + 1) begin
+      h_i = {{28{operand_h[OPERAND_DELAY][16*branch+7]}}, operand_h[OPERAND_DELAY][16*branch +: 8]};
+      h_q = {{28{operand_h[OPERAND_DELAY][16*branch+15]}}, operand_h[OPERAND_DELAY][16*branch+8 +: 8]};
+      d_i = {{28{operand_d[OPERAND_DELAY][16*branch+7]}}, operand_d[OPERAND_DELAY][16*branch +: 8]}
+            & {36{earlier_inside}};
+      d_q = {{28{operand_d[OPERAND_DELAY][16*branch+15]}}, operand_d[OPERAND_DELAY][16*branch+8 +: 8]}
+            & {36{earlier_inside}};
+      e_r = d_i * s_i - d_q * s_q;
+      e_q = d_i * s_q + d_q * s_i;
+      f_r = -((e_q <<< 5) + (e_q <<< 3) + e_q);
+      f_q = (e_r <<< 5) + (e_r <<< 3) + e_r;
+      regenerated_i = regenerated_i + h_i * f_r + h_q * f_q;
+      regenerated_q = regenerated_q + h_i * f_q - h_q * f_r;
+    end
+  end
+
+  reg [6:0]         above_i;
+  reg [6:0]         above_q;
+  reg signed [35:0] difference;
+  reg signed [35:0] centre_i_next;
+  reg signed [35:0] centre_q_next;
+
+  always @* begin
+    centre_i_next = 36'sd0;
+    centre_q_next = 36'sd0;
+    for (slot = 0; slot < 7; slot = slot + 1) begin
+      difference = near_z[36*slot +: 36] - regenerated_i;
+      above_i[slot] = !difference[35];
+      if (slot == 3) begin
+        centre_i_next = difference;
+      end
+      difference = near_z[36*(7+slot) +: 36] - regenerated_q;
+      above_q[slot] = !difference[35];
+      if (slot == 3) begin
+        centre_q_next = difference;
+      end
+    end
+  end
+
+  reg signed [35:0] loop_z_i;
+  reg signed [35:0] loop_z_q;
+  reg               loop_valid;
+  reg [1:0]         loop_pass;
+  reg               loop_parity;
+  reg [8:0]         loop_index;
+  reg [1:0]         loop_centre;
+  reg [17:0]        loop_weight;
+  reg               loop_null;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_decision <= 6'd0;
+      loop_z_i <= 36'sd0;
+      loop_z_q <= 36'sd0;
+      loop_valid <= 1'b0;
+      loop_pass <= 2'd0;
+      loop_parity <= 1'b0;
+      loop_index <= 9'd0;
+      loop_table <= TABLE_ZERO;
+      loop_centre <= 2'b00;
+      loop_weight <= 18'd0;
+      loop_null <= 1'b0;
+    end else begin
+      loop_decision <= {encode(above_q), encode(above_i)} & {6{near_valid}};
+      loop_z_i <= centre_i_next;
+      loop_z_q <= centre_q_next;
+      loop_valid <= near_valid;
+      loop_pass <= near_pass;
+      loop_parity <= near_parity;
+      loop_index <= near_index;
+      loop_table <= near_table;
+      loop_centre <= near_centre;
+      loop_weight <= near_weight;
+      loop_null <= near_null;
+    end
+  end
+
+  // decision memory write and sweep 2 results
+  wire [15:0] decision_word = {decision_value(loop_table, loop_decision[5:3], 1'b1),
+                               decision_value(loop_table, loop_decision[2:0], 1'b0)};
+  wire        decision_store = loop_valid && (loop_pass != 2'd2);
+  wire signed [35:0] centre_limit = loop_centre[1] ? (loop_centre[0] ? BEYOND : -BEYOND) : 36'sd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_write_enable <= 2'b00;
+      decision_write_address_0 <= 9'd0;
+      decision_write_address_1 <= 9'd0;
+      decision_write_data_0 <= 16'd0;
+      decision_write_data_1 <= 16'd0;
+      result_valid <= 1'b0;
+      result_parity <= 1'b0;
+      result_index <= 9'd0;
+      result_null <= 1'b0;
+      result_z_i <= 36'sd0;
+      result_z_q <= 36'sd0;
+      result_w <= 18'd0;
+    end else begin
+      decision_write_enable[0] <= decision_store && !loop_parity;
+      decision_write_enable[1] <= decision_store && loop_parity;
+      if (decision_store && !loop_parity) begin
+        decision_write_address_0 <= loop_index;
+        decision_write_data_0 <= decision_word;
+      end
+      if (decision_store && loop_parity) begin
+        decision_write_address_1 <= loop_index;
+        decision_write_data_1 <= decision_word;
+      end
+      result_valid <= loop_valid && (loop_pass == 2'd2);
+      result_parity <= loop_parity;
+      result_index <= loop_index;
+      result_null <= loop_null;
+      result_z_i <= loop_z_i + centre_limit;
+      result_z_q <= loop_z_q;
+      result_w <= loop_weight;
+    end
+  end
+
+  // checks
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      if (near_valid && (near_pass != 2'd0) && (near_index != 9'd0)) begin
+        assert (loop_valid && (loop_pass == near_pass) && (loop_parity == near_parity)
+                && (loop_index + 9'd1 == near_index));
+      end
+      assert (!(decision_write_enable[0] && decision_read_enable[0]
+                && (decision_write_address_0 == decision_read_address_0)));
+      assert (!(decision_write_enable[1] && decision_read_enable[1]
+                && (decision_write_address_1 == decision_read_address_1)));
+    end
+  end
+
+endmodule
