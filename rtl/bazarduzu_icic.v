@@ -161,8 +161,6 @@ module bazarduzu_icic #(
   wire [4*16-1:0]   product_w;
   wire [4*68*Q-1:0] product_g;
   wire [4*5-1:0]    product_flags;
-  wire [4*16-1:0]   centre_h;
-  wire [4*16-1:0]   previous_d;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : u_branch
@@ -182,9 +180,7 @@ module bazarduzu_icic #(
         .product_a     (product_a[38*b+37:38*b]),
         .product_w     (product_w[16*b+15:16*b]),
         .product_g     (product_g[68*Q*b+68*Q-1:68*Q*b]),
-        .product_flags (product_flags[5*b+4:5*b]),
-        .centre_h      (centre_h[16*b+15:16*b]),
-        .previous_d    (previous_d[16*b+15:16*b])
+        .product_flags (product_flags[5*b+4:5*b])
       );
     end
   endgenerate
@@ -286,8 +282,6 @@ module bazarduzu_icic #(
     .near_q_zero              (near_q_zero),
     .loop_multiples           (loop_multiples),
     .loop_q_zero              (loop_q_zero),
-    .centre_h                 (centre_h),
-    .previous_d               (previous_d),
     .decision_write_enable    (decision_write_enable),
     .decision_write_address_0 (decision_write_address_0),
     .decision_write_address_1 (decision_write_address_1),

@@ -14,9 +14,7 @@ module icic_branch #(
   output wire [37:0]                         product_a,
   output wire [15:0]                         product_w,
   output wire [68*BAND_HALF_WIDTH-1:0]       product_g,
-  output reg  [4:0]                          product_flags,
-  output wire [15:0]                         centre_h,
-  output wire [15:0]                         previous_d
+  output reg  [4:0]                          product_flags
 );
 
   localparam integer Q = BAND_HALF_WIDTH;
@@ -100,7 +98,8 @@ module icic_branch #(
     .read_data  ({bank_read_data[1], bank_read_data[0]})
   );
 
-  // bank access and load column
+  // bank access and load column; the macros are slow to their outputs, so the read registers
+  // take them with no logic in between and the bank select waits for the transport register
   reg [WORD-1:0]       load_hold;
   reg [WORD-1:0]       load_column;
   reg [WORD-1:0]       bank_read [0:1];
@@ -212,9 +211,6 @@ module icic_branch #(
       product_flags <= window_centre[Q][40:36];
     end
   end
-
-  assign centre_h = window_centre[Q][35:20];
-  assign previous_d = window_d[Q+1];
 
   // checks
   always @(posedge clk or negedge rst_n) begin

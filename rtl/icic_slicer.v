@@ -21,8 +21,6 @@ module icic_slicer #(
   input  wire                 near_q_zero,
   input  wire [239:0]         loop_multiples,
   input  wire                 loop_q_zero,
-  input  wire [63:0]          centre_h,
-  input  wire [63:0]          previous_d,
   output reg  [1:0]           decision_write_enable,
   output reg  [8:0]           decision_write_address_0,
   output reg  [8:0]           decision_write_address_1,
@@ -49,15 +47,11 @@ module icic_slicer #(
   localparam [2:0] TABLE_QAM16 = 3'd4;
   localparam [2:0] TABLE_QAM64 = 3'd5;
 
+  // forced threshold of a pilot's slot 3
   localparam signed [35:0] BEYOND = 36'sh4_0000_0000;
-
-  // the first cut rebuilds C_1 S[k-1] from the branch operands six cycles late
-  localparam integer OPERAND_DELAY = 6;
 
   integer axis;
   integer slot;
-  integer stage;
-  integer branch;
 
   function [29:0] select_multiple;
     input [119:0] multiples;
@@ -152,7 +146,7 @@ module icic_slicer #(
     end
   end
 
-  // terms of an earlier carrier from its multiples and index, per axis {carry b, carry a, b, a}
+  // terms of an earlier carrier for one axis from its multiples and index: {carry b, carry a, b, a}
   function [73:0] neighbour_terms;
     input [239:0] multiples;
     input         q_zero;
@@ -213,10 +207,14 @@ module icic_slicer #(
   reg [1:0]       near_centre;
   reg [17:0]      near_weight;
   reg             near_null;
+  reg [239:0]     near_loop_multiples;
+  reg             near_loop_q_zero;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       near_z <= {14*36{1'b0}};
+      near_loop_multiples <= 240'd0;
+      near_loop_q_zero <= 1'b0;
       near_valid <= 1'b0;
       near_pass <= 2'd0;
       near_parity <= 1'b0;
@@ -227,6 +225,8 @@ module icic_slicer #(
       near_null <= 1'b0;
     end else begin
       near_z <= near_z_next;
+      near_loop_multiples <= loop_multiples;
+      near_loop_q_zero <= loop_q_zero;
       near_valid <= base_valid;
       near_pass <= base_pass;
       near_parity <= base_parity;
@@ -238,90 +238,49 @@ module icic_slicer #(
     end
   end
 
-  // branch operands of the first cut
-  reg [63:0] operand_h [1:OPERAND_DELAY];
-  reg [63:0] operand_d [1:OPERAND_DELAY];
+  // loop: multiples of C_1[k] selected by the index of carrier k-1, signs of the sums
+  wire [73:0] loop_terms_i = neighbour_terms(near_loop_multiples, near_loop_q_zero, loop_decision, 1'b0);
+  wire [73:0] loop_terms_q = neighbour_terms(near_loop_multiples, near_loop_q_zero, loop_decision, 1'b1);
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (stage = 1; stage <= OPERAND_DELAY; stage = stage + 1) begin
-        operand_h[stage] <= 64'd0;
-        operand_d[stage] <= 64'd0;
-      end
-    end else begin
-      operand_h[1] <= centre_h;
-      operand_d[1] <= previous_d;
-      for (stage = 2; stage <= OPERAND_DELAY; stage = stage + 1) begin
-        operand_h[stage] <= operand_h[stage-1];
-        operand_d[stage] <= operand_d[stage-1];
-      end
-    end
-  end
-
-  // loop: regenerate C_1[k] S[k-1] per branch, subtract, compare
-  reg [2:0] loop_table;
-
-  wire earlier_inside = (near_pass != 2'd0) && (near_index != 9'd0);
-  wire [7:0] earlier_i = decision_value(loop_table, loop_decision[2:0], 1'b0) & {8{earlier_inside}};
-  wire [7:0] earlier_q = decision_value(loop_table, loop_decision[5:3], 1'b1) & {8{earlier_inside}};
-
-  reg signed [35:0] s_i;
-  reg signed [35:0] s_q;
-  reg signed [35:0] h_i;
-  reg signed [35:0] h_q;
-  reg signed [35:0] d_i;
-  reg signed [35:0] d_q;
-  reg signed [35:0] e_r;
-  reg signed [35:0] e_q;
-  reg signed [35:0] f_r;
-  reg signed [35:0] f_q;
-  reg signed [35:0] regenerated_i;
-  reg signed [35:0] regenerated_q;
-
-  always @* begin
-    s_i = {{28{earlier_i[7]}}, earlier_i};
-    s_q = {{28{earlier_q[7]}}, earlier_q};
-    regenerated_i = 36'sd0;
-    regenerated_q = 36'sd0;
-    for (branch = 0; branch < 4; branch = branch + 1) begin
-      h_i = {{28{operand_h[OPERAND_DELAY][16*branch+7]}}, operand_h[OPERAND_DELAY][16*branch +: 8]};
-      h_q = {{28{operand_h[OPERAND_DELAY][16*branch+15]}}, operand_h[OPERAND_DELAY][16*branch+8 +: 8]};
-      d_i = {{28{operand_d[OPERAND_DELAY][16*branch+7]}}, operand_d[OPERAND_DELAY][16*branch +: 8]}
-            & {36{earlier_inside}};
-      d_q = {{28{operand_d[OPERAND_DELAY][16*branch+15]}}, operand_d[OPERAND_DELAY][16*branch+8 +: 8]}
-            & {36{earlier_inside}};
-      e_r = d_i * s_i - d_q * s_q;
-      e_q = d_i * s_q + d_q * s_i;
-      f_r = -((e_q <<< 5) + (e_q <<< 3) + e_q);
-      f_q = (e_r <<< 5) + (e_r <<< 3) + e_r;
-      regenerated_i = regenerated_i + h_i * f_r + h_q * f_q;
-      regenerated_q = regenerated_q + h_i * f_q - h_q * f_r;
-    end
-  end
-
-  reg [6:0]         above_i;
-  reg [6:0]         above_q;
-  reg signed [35:0] difference;
+  reg [6:0]  above_i;
+  reg [6:0]  above_q;
+  reg [73:0] loop_terms;
+  reg [35:0] operand;
+  reg [35:0] partial;
+  reg [34:0] carry;
+  reg [35:0] total;
   reg signed [35:0] centre_i_next;
   reg signed [35:0] centre_q_next;
 
   always @* begin
+    above_i = 7'd0;
+    above_q = 7'd0;
     centre_i_next = 36'sd0;
     centre_q_next = 36'sd0;
-    for (slot = 0; slot < 7; slot = slot + 1) begin
-      difference = near_z[36*slot +: 36] - regenerated_i;
-      above_i[slot] = !difference[35];
-      if (slot == 3) begin
-        centre_i_next = difference;
-      end
-      difference = near_z[36*(7+slot) +: 36] - regenerated_q;
-      above_q[slot] = !difference[35];
-      if (slot == 3) begin
-        centre_q_next = difference;
+    for (axis = 0; axis < 2; axis = axis + 1) begin
+      loop_terms = (axis == 0) ? loop_terms_i : loop_terms_q;
+      for (slot = 0; slot < 7; slot = slot + 1) begin
+        operand = near_z[36*(7*axis+slot) +: 36];
+        partial = operand ^ loop_terms[35:0] ^ loop_terms[71:36];
+        carry = (operand[34:0] & loop_terms[34:0]) | (operand[34:0] & loop_terms[70:36])
+                | (loop_terms[34:0] & loop_terms[70:36]);
+        total = partial + {carry, loop_terms[72]} + {35'd0, loop_terms[73]};
+        if (axis == 0) begin
+          above_i[slot] = !total[35];
+        end else begin
+          above_q[slot] = !total[35];
+        end
+        if (slot == 3 && axis == 0) begin
+          centre_i_next = total;
+        end
+        if (slot == 3 && axis == 1) begin
+          centre_q_next = total;
+        end
       end
     end
   end
 
+  reg [2:0]         loop_table;
   reg signed [35:0] loop_z_i;
   reg signed [35:0] loop_z_q;
   reg               loop_valid;
@@ -346,6 +305,7 @@ module icic_slicer #(
       loop_weight <= 18'd0;
       loop_null <= 1'b0;
     end else begin
+      // a slot without a carrier decides index 0, so that no unknown value reaches the next select
       loop_decision <= {encode(above_q), encode(above_i)} & {6{near_valid}};
       loop_z_i <= centre_i_next;
       loop_z_q <= centre_q_next;
@@ -364,6 +324,8 @@ module icic_slicer #(
   wire [15:0] decision_word = {decision_value(loop_table, loop_decision[5:3], 1'b1),
                                decision_value(loop_table, loop_decision[2:0], 1'b0)};
   wire        decision_store = loop_valid && (loop_pass != 2'd2);
+
+  // a pilot's slot 3 holds Z less its forced threshold, which is added back
   wire signed [35:0] centre_limit = loop_centre[1] ? (loop_centre[0] ? BEYOND : -BEYOND) : 36'sd0;
 
   always @(posedge clk or negedge rst_n) begin
