@@ -106,7 +106,9 @@ offset  register       type  reset   fields
 0x024   DECISION_GATE  RO    0       reserved for the decision gate; reads 0
 ======= ============== ===== ======= ==============================================
 
-SEG_LEN, SEG_LAST_LEN and SEG_COUNT can be written only while ENABLE is 0;
+Clamping applies to the whole 32-bit written value, so writing 1040 to
+SEG_LEN stores 511. SEG_LEN, SEG_LAST_LEN and SEG_COUNT can be written only
+while ENABLE is 0;
 a write while ENABLE is 1 is ignored. A write of CTRL that clears ENABLE
 and a write of a configuration register in the next transfer both take
 effect.

@@ -84,6 +84,13 @@ For carrier k of a segment of N carriers, with Q = ``BAND_HALF_WIDTH``:
    C_d[k] = K[d] * G_d[k]
    Z[k]   = 2^13 * A[k] - sum_{0<|d|<=Q} C_d[k] * S[k-d]
 
+``BAND_HALF_WIDTH`` is a parameter of the top from 1 to 3, and is 1 in this
+design. Trial synthesis gave about 44,700 cells at Q = 1, 65,400 at Q = 2
+and 83,800 at Q = 3, and Q = 1 comes nearest the planned 32,000 (see the run
+records). It costs accuracy: on the workload case the reference model leaves
+0.44% of data carriers in error after sweep 2 at Q = 1, against 0.05% at
+Q = 2 and 3.02% with no cancellation.
+
 Neighbours outside the segment (k-d < 0 or k-d >= N) are zero, both their D
 and their S. The band is therefore cut at both edges of every segment, and
 carriers 0 to Q-1 lose their lower neighbours although those are still held
@@ -174,8 +181,9 @@ Input acceptance
 edge at which ``in_valid`` and ``in_ready`` are both high.
 
 * Between symbols the branch clocks are stopped and ``in_ready`` is low. A
-  high ``in_valid`` opens the clocks, and ``in_ready`` rises in the next
-  cycle, when CTRL.ENABLE (as seen by the core) is 1.
+  high ``in_valid`` seen at a clock edge opens the clocks at that edge, when
+  CTRL.ENABLE (as seen by the core) is 1, and ``in_ready`` rises at the next
+  edge, so the first column is taken two edges after ``in_valid`` is seen.
 * After ENABLE rises, columns before the first with ``sym_start`` are
   accepted and dropped, and each is counted in DROP_COUNT.
 * A column expected to start a symbol that lacks ``sym_start`` is accepted,
@@ -186,7 +194,13 @@ edge at which ``in_valid`` and ``in_ready`` are both high.
   the column that carried ``sym_start`` begins the next symbol. This counts
   in EARLY_COUNT.
 * With ENABLE low, the core finishes the symbol in progress and then accepts
-  nothing.
+  nothing. An early ``sym_start`` that arrives while ENABLE is low completes
+  the symbol in progress with zero words as above, and its column is dropped
+  and counted, since no new symbol may start.
+* The segment parity toggles when a segment's first column is accepted, so a
+  segment abandoned before any column leaves it unchanged.
+* ``in_ready`` is held low while two symbols are unfinished at the output, so
+  that back-to-back early starts cannot queue zero fills without bound.
 
 Configuration
 -------------
@@ -195,11 +209,11 @@ The registers live in the fabric domain and can be written only while
 CTRL.ENABLE is 0. The core copies SEG_LEN, SEG_LAST_LEN and SEG_COUNT into
 a holding copy when its synchronized ENABLE rises, and the holding copy into
 the working copy when it accepts the first column of a symbol. A setting
-therefore never changes within a symbol. The segment length and the
-last-segment flag travel with every access through the pipeline, and the
-output buffer takes each symbol's length with its first segment, so the tail
-of one symbol, its drain and its zero fill keep their own settings while the
-next symbol loads with new ones.
+therefore never changes within a symbol. The segment length travels with
+every access through the pipeline, and every output job (a segment to drain,
+or a zero fill) carries its own word count, so the tail of one symbol, its
+drain and its zero fill keep their own settings while the next symbol loads
+with new ones.
 
 Schedule
 --------
@@ -229,8 +243,8 @@ L+17       output memory write (sweep 2)                   output
 ========== =============================================== =================
 
 Port B of the decision memory reads carrier j at T_j+3, registers it beside
-the pins at T_j+4 and delivers it to the combiner at T_j+5. With Q = 2 the
-loop edge is T+11 and the output write T+28. The first cut of the loop
+the pins at T_j+4 and delivers it to the combiner at T_j+5. The design uses
+Q = 1, so the loop edge is T+10 and the output write T+27. The first cut of the loop
 keeps this schedule, with delay stages where its own logic is shorter.
 
 Each pass has a depth of Q+9 cycles from bank access to loop slot, and a

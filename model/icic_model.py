@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 from typing import NamedTuple
 
 BRANCHES = 4
-BAND_HALF_WIDTH = 2
+BAND_HALF_WIDTH = 1
 KERNEL = {1: 41, 2: 20, 3: 14}
 
 KIND_DATA = 0

@@ -1,5 +1,5 @@
 module bazarduzu_icic #(
-  parameter integer BAND_HALF_WIDTH = 2
+  parameter integer BAND_HALF_WIDTH = 1
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,

@@ -1,5 +1,5 @@
 module icic_sequencer #(
-  parameter integer BAND_HALF_WIDTH = 2
+  parameter integer BAND_HALF_WIDTH = 1
 ) (
   input  wire        clk,
   input  wire        rst_n,
