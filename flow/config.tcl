@@ -1,0 +1,103 @@
+# design and folders
+set design_name bazarduzu_icic
+set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set netlist_file [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/bazarduzu_icic.v"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set sdc_file constraints/bazarduzu_icic.sdc
+
+# kit
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set klayout_tech $platform_dir/sg13g2.lyt
+set rc_rules $platform_dir/rcx_patterns.rules
+set cell_libs {
+  slow sg13g2_stdcell_slow_1p08V_125C.lib
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set bank_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set decision_macro RM_IHPSG13_2P_512x16_c2_bm_bist
+set output_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set macros [list $bank_macro $decision_macro $output_macro]
+set site CoreSite
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# floorplan
+# cell area after scan grows by the tree, hold and setup repair; 18% covers
+# the buffers seen on IHP blocks of this size
+set utilization 0.52
+set aspect_ratio 1.4
+set repair_allowance 0.18
+set core_margin 4.8
+set bank_gap_min 140.0
+set channel_a 70.0
+set channel_b 70.0
+set macro_halo 10.0
+set decision_channel 60.0
+set output_channel 60.0
+set decision_offset 60.0
+set gap_density 0.3
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pins
+set pin_layer Metal3
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set metal5_strap_width 1.8
+set metal5_strap_pitch 75.6
+# mid-row, clear of the stacked vias from the rails
+set metal5_strap_offset 39.69
+set macro_strap_width 1.8
+set macro_strap_pitch 22.0
+set macro_strap_offset 4.0
+
+# scan
+set scan_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains_core 7
+set scan_chains_fabric 1
+set scan_core_clock core_clk
+set scan_fabric_clock fabric_clk
+set scan_row_height 60.0
+# first stages of the synchronizers, which may not end a chain
+set sync_first_stage {\.stage\[0\]}
+
+# placement
+set place_density 0.60
+set hold_margin 0.1
+set setup_margin 0.0
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_max_skew 0.15
+set sram_clock_advance 0.8
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_delay 0.15
+set clock_wire_delay 0.0004
+set gate_delay_buffer sg13g2_buf_4
+set gate_delay_limit 12
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
