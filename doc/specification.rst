@@ -287,10 +287,12 @@ both, in shift mode     50 ns     scan shift
 
 The clocks are asynchronous. Levels cross through two-flop synchronizers and
 handshakes through three. Configuration crosses as held data qualified by the
-synchronized ENABLE. The counters and sticky causes stay in the core; a
+synchronized ENABLE. The counters and the BUSY status stay in the core. A
 four-phase request and acknowledge handshake, which runs continuously,
-copies a held snapshot of them to the fabric, so a read never sees a count in
-transition. Each side sees the other's reset through a two-flop synchronizer
+copies a held snapshot of all four to the fabric, so a read never sees a
+count in transition, and BUSY and SYMBOL_COUNT always come from one
+snapshot. The sticky DROP and EARLY bits are set in the fabric when a
+snapshot count is higher than the one before. Each side sees the other's reset through a two-flop synchronizer
 of its own and masks the handshake with it. The acknowledge path has one flop
 more than the reset path, so a reset of the sender is seen before any
 acknowledge that it could have disturbed.

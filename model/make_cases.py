@@ -276,7 +276,15 @@ def case_sync():
     columns += next_symbol(72)
     columns += next_symbol()
     columns += next_symbol()[5:7]
-    write_case("sync", columns, [config])
+
+    # default symbols in set 1, abandoned in the first and in the third segment, so
+    # that each fill exceeds 4,096 words
+    carriers, _ = make_symbol(rng, channel, symbol, model.DEFAULT_CONFIG, MODE3_LAYERS)
+    symbol += 1
+    columns += columns_of(carriers[:40], 1)
+    columns += columns_of(carriers[:900], 1)
+    columns += next_symbol()
+    write_case("sync", columns, [config, model.DEFAULT_CONFIG])
 
 
 def branches(*values):
@@ -387,6 +395,31 @@ def case_extremes():
             carriers[position] = carriers[position]._replace(pilot_value=int(rng.integers(2)))
     for position in range(45, 51):
         put(2, position, h=zero)
+
+    # thresholds at the largest W, each decision seen in the words of its weak neighbours
+    carriers, _ = make_symbol(rng, channel, 3, config, [1, 2, 1])
+    symbols.append(carriers)
+    weak = branches((64, 0))
+    change = branches((50, 0))
+
+    def threshold_y(level_sum_i, level_sum_q, nudge):
+        # Y = (i + jq) H / 64 with H = -128 - j128 puts 2^13 A on 128 (i + jq) W, W = 2^17
+        y = (2 * (level_sum_q - level_sum_i), -2 * (level_sum_i + level_sum_q))
+        return branches((y[0], y[1] - nudge), *[y] * 3)
+
+    # on, below and above each outer threshold, then on the inner ones
+    groups = (
+        (1, ((81, -81, 0), (-81, 81, 0), (81, -81, -1), (-81, 81, -1), (81, -81, 1), (-81, 81, 1))),
+        (2, ((118, 118, 0), (-118, -118, 0), (118, -118, -1), (-118, 118, -1), (118, -118, 1),
+             (-118, 118, 1), (79, -79, 0), (-79, 79, 0), (40, 40, 0), (-40, -40, 0))),
+    )
+    for segment, (modulation, targets) in enumerate(groups):
+        first = starts[segment]
+        for n in range(len(targets) + 1):
+            put(3, first + 2 * n, kind=KIND_DATA, modulation=0, h=weak, y=branches((5, -3)), d=zero)
+        for n, (level_sum_i, level_sum_q, nudge) in enumerate(targets):
+            put(3, first + 2 * n + 1, kind=KIND_DATA, modulation=modulation, h=largest_h,
+                y=threshold_y(level_sum_i, level_sum_q, nudge), d=change)
 
     columns = []
     for carriers in symbols:

@@ -120,3 +120,17 @@ def test_configuration_set_follows_first_column():
     result = model.run(stream, configs)
     assert result.symbols == [(0, 0), (57, 57), (89, 89)]
     assert result.counts(len(stream)) == [601, 601, 3, 0, 0]
+
+
+def test_outer_tie_at_largest_weight():
+    # W = 2^17 puts the 16QAM threshold 128 * 81 * W above 2^30; the decision reaches
+    # the neighbours through C_1 = j131200 and C_-1 = -j131200
+    neighbour = carrier(modulation=0, h=[(64, 0)], y=[(5, -3)])
+    strongest = carrier(modulation=1, h=[(-128, -128)] * 4, y=[(324, 0)] * 4, d=[(50, 0)])
+    result = model.process_segment([neighbour, strongest, neighbour])
+    assert result.w[1] == 1 << 17
+    assert result.z[1] == (-128 * 81 << 17, 128 * 81 << 17)
+    assert [decisions[1] for decisions in result.decisions] == [(-20, 61)] * 3
+    assert result.z[0] == (-5381760, -4196864)
+    assert result.z[2] == (10624640, 1051136)
+    assert result.words == [0x10FC0FAE, 0xFF288D78, 0x100100A2]

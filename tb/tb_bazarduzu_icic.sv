@@ -12,6 +12,7 @@ module tb_bazarduzu_icic;
   localparam real SKEW_NS = 1.0;
   localparam real RESET_MIN_NS = 80.0;
   localparam real SNAPSHOT_WAIT_NS = 600.0;
+  localparam real SNAPSHOT_LAG_NS = 400.0;
   localparam real IDLE_NS = 40000.0;
 
   localparam int SYMBOL_CYCLE_LIMIT = 17500;
@@ -21,6 +22,8 @@ module tb_bazarduzu_icic;
   localparam int ERROR_LIMIT = 20;
   localparam int REPORT_LIMIT = 12;
   localparam int RESET_BOTH_ROUNDS = 6;
+  localparam int END_POLL_PAIRS = 12;
+  localparam int END_LEAD_WORDS = 24;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -934,7 +937,11 @@ module tb_bazarduzu_icic;
     int cycles;
     load_case(case_name);
     power_on();
-    stream_case();
+    fork
+      stream_case();
+      if (!last_symbol_open)
+        poll_symbol_end(symbol_total - 1, completed_total - 1);
+    join
     settle_and_check_quiet(500);
     check_case_counts(ALL_BITS);
     worst = 0;
@@ -1096,6 +1103,51 @@ module tb_bazarduzu_icic;
     end
   endtask
 
+  // BUSY travels in the snapshot of SYMBOL_COUNT, so around the last word of a symbol
+  // that nothing follows, a STATUS read between two equal counts shows BUSY 1 below
+  // the final count and 0 at it
+  task automatic poll_symbol_end(input int s, input int count_before);
+    int taken;
+    int lag_cycles;
+    bit settled;
+    logic [31:0] count_first;
+    logic [31:0] status;
+    logic [31:0] count_second;
+    taken = accepted_total;
+    lag_cycles = int'(SNAPSHOT_LAG_NS / core_period_ns) + 4;
+    wait (accepted_total > taken);
+    wait (word_next + END_LEAD_WORDS >= word_stop);
+    if (core_cycle - accept_cycle[symbol_first_column[s]] <= lag_cycles)
+      fail($sformatf("bench: symbol %0d started too late to poll its end", s));
+    settled = 1'b0;
+    while (!settled) begin
+      settled = word_next >= word_stop && $realtime - take_time_last > SNAPSHOT_LAG_NS + FABRIC_PERIOD_NS;
+      ahb_acquire();
+      op_clear();
+      op_add(1'b0, REG_SYMBOL_COUNT, '0);
+      for (int i = 0; i < END_POLL_PAIRS; i++) begin
+        op_add(1'b0, REG_STATUS, '0);
+        op_add(1'b0, REG_SYMBOL_COUNT, '0);
+      end
+      ahb_run();
+      ahb_release();
+      for (int i = 0; i < END_POLL_PAIRS; i++) begin
+        count_first = op_rdata[2 * i];
+        status = op_rdata[2 * i + 1];
+        count_second = op_rdata[2 * i + 2];
+        if (count_first != count_before && count_first != count_before + 1)
+          fail($sformatf("SYMBOL_COUNT read %0d around the end of symbol %0d, expected %0d or %0d",
+                         count_first, s, count_before, count_before + 1));
+        else if (count_first == count_second && status[0] !== (count_first == count_before))
+          fail($sformatf("BUSY read %b between two reads of SYMBOL_COUNT %0d around the end of symbol %0d",
+                         status[0], count_first, s));
+      end
+      if (settled && count_second != count_before + 1)
+        fail($sformatf("SYMBOL_COUNT read %0d more than %0.0f ns after the last word of symbol %0d",
+                       count_second, SNAPSHOT_LAG_NS, s));
+    end
+  endtask
+
   task automatic test_sync();
     logic [31:0] status;
     load_case(case_name);
@@ -1107,6 +1159,8 @@ module tb_bazarduzu_icic;
     fork
       stream_case();
       poll_counts(1'b0);
+      if (!last_symbol_open)
+        poll_symbol_end(symbol_total - 1, completed_total - 1);
     join
     settle_and_check_quiet(500);
     check_case_counts(ALL_BITS);
@@ -1132,7 +1186,11 @@ module tb_bazarduzu_icic;
   task automatic test_case_plain();
     load_case(case_name);
     power_on();
-    stream_case();
+    fork
+      stream_case();
+      if (!last_symbol_open)
+        poll_symbol_end(symbol_total - 1, completed_total - 1);
+    join
     settle_and_check_quiet(500);
     check_case_counts(ALL_BITS);
   endtask
@@ -1258,7 +1316,10 @@ module tb_bazarduzu_icic;
       configure(symbol_set[current], 1'b1);
       offer_raw(drop_column());
       offer_raw(drop_column());
-      stream_symbol(current);
+      fork
+        stream_symbol(current);
+        poll_symbol_end(current, 0);
+      join
       check_counts(2, 0, 1, STATUS_DROP, ALL_BITS, $sformatf("before double reset %0d", round));
 
       target = find_clean(current + 1, symbol_set[current]);
@@ -1325,7 +1386,10 @@ module tb_bazarduzu_icic;
     configure(symbol_set[current], 1'b1);
     offer_raw(drop_column());
     offer_raw(drop_column());
-    stream_symbol(current);
+    fork
+      stream_symbol(current);
+      poll_symbol_end(current, 0);
+    join
     settle_and_check_quiet(500);
     check_counts(2, 0, 1, STATUS_DROP, ALL_BITS, "after the last double reset");
   endtask
