@@ -86,3 +86,16 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric_sync
 set core_snapshot [get_cells {u_regs.snapshot_*}]
 set_max_delay 47.0 -ignore_clock_latency -from $core_snapshot -to [get_clocks fabric_clk]
 set_false_path -hold -from $core_snapshot -to [get_clocks fabric_clk]
+
+# alive flags read across without synchronizers
+# with test_mode high each side reads the other's alive flag directly. The
+# flags stand still while the tester holds the resets, so these paths are
+# bounded like the crossings, not timed against the other clock's edges.
+set core_alive [get_cells {u_regs.core_alive*}]
+set_max_delay 47.0 -ignore_clock_latency -from $core_alive -to [get_clocks fabric_clk]
+set_false_path -hold -from $core_alive -to [get_clocks fabric_clk]
+
+set fabric_alive [get_cells {u_regs.fabric_alive*}]
+# the fabric's alive flag is bounded in the same way
+set_max_delay 47.0 -ignore_clock_latency -from $fabric_alive -to [get_clocks core_clk]
+set_false_path -hold -from $fabric_alive -to [get_clocks core_clk]

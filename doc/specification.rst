@@ -229,13 +229,18 @@ T-1        bank pin registers (address, enables, data)     branch, channel
 T          bank access                                     SRAM
 T+1        read register of each bank; load column         branch, channel
 T+2        transport register, window slot 0               branch, centre
-T+2+Q      carrier at the window centre                    branch
+T+2+Q      partial products of the centre carrier, as a    regeneration
+           carry-save pair
 T+3+Q      per-branch products                             regeneration
 T+4+Q      sums over branches: A, W, G_d                   combiner
-T+5+Q      C_d, thresholds, table; old decisions aligned   combiner
-T+6+Q      far terms (d < 0); multiples of C_1 and C_2     combiner
+T+5+Q      C_d; the multiples of W for the thresholds;     combiner
+           table; old decisions aligned
+T+6+Q      far terms (d < 0) and 2^13 A as a carry-save    combiner
+           pair; C, 3C and 5C of C_1 and C_2; thresholds
+           chosen by table
 T+7+Q      base: Z without the d = 1, 2 terms, less each   combiner
-           threshold (terms with d >= 3 join here)
+           threshold (terms with d >= 3 join here); the
+           level multiples of C_1 and C_2 by table
 T+8+Q      near: the d = 2 term of S[k-2] joins            slicer
 T+9+Q      loop: decision of carrier k (L)                 slicer
 L+2        decision memory write, port A                   slicer
@@ -260,7 +265,12 @@ lengthened: successive cancellation needs S[k-1] of the same sweep.
 The coefficients C_d[k] do not depend on decisions and are formed ahead. The
 loop holds only a select among the precomputed multiples of C_1[k] by the
 levels of carrier k-1's table, one three-input addition against each
-precomputed base less its threshold, and the sign of each sum. The term of
+precomputed base less its threshold, and the sign of each sum. The decision
+is held in the loop register as one-hot selects by sign and magnitude, so no
+decode sits in the loop, and each term enters with a fixed offset that the
+near stage removes, so no sign extension fans out in the loop. The one-hot
+form relies on the compares giving a thermometer code, which an assertion
+checks on every cycle. The term of
 S[k-2] joins one cycle earlier in the same way, and the far terms and the
 thresholds earlier still.
 

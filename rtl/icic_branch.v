@@ -136,56 +136,94 @@ module icic_branch #(
     end
   end
 
-  // operand window, slot 0 is the transport register
+  // operand window, slot 0 is the transport register; the products take their operands a
+  // cycle ahead of the centre, so the window stops one slot short of it
+  reg [WORD-1:0]       transport_next;
   reg [WORD-1:0]       transport;
-  reg [15:0]           window_d [1:2*Q];
-  reg [40:0]           window_centre [1:Q];
-  reg [NEIGHBOURS-1:0] window_in_segment [0:Q];
+  reg [15:0]           window_d [1:2*Q-1];
+  reg [4:0]            window_flags [1:Q];
+  reg [NEIGHBOURS-1:0] window_in_segment [0:Q-1];
+
+  always @* begin
+    if (load_read) begin
+      transport_next = load_column;
+    end else if (parity_read) begin
+      transport_next = bank_read[1];
+    end else begin
+      transport_next = bank_read[0];
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transport <= {WORD{1'b0}};
       window_in_segment[0] <= {NEIGHBOURS{1'b0}};
-      for (slot = 1; slot <= 2 * Q; slot = slot + 1) begin
+      for (slot = 1; slot <= 2 * Q - 1; slot = slot + 1) begin
         window_d[slot] <= 16'd0;
       end
       for (slot = 1; slot <= Q; slot = slot + 1) begin
-        window_centre[slot] <= 41'd0;
+        window_flags[slot] <= 5'd0;
+      end
+      for (slot = 1; slot <= Q - 1; slot = slot + 1) begin
         window_in_segment[slot] <= {NEIGHBOURS{1'b0}};
       end
     end else begin
-      if (load_read) begin
-        transport <= load_column;
-      end else if (parity_read) begin
-        transport <= bank_read[1];
-      end else begin
-        transport <= bank_read[0];
-      end
+      transport <= transport_next;
       window_in_segment[0] <= in_segment_read;
       window_d[1] <= transport[51:36];
-      window_centre[1] <= {transport[56:52], transport[35:0]};
-      window_in_segment[1] <= window_in_segment[0];
-      for (slot = 2; slot <= 2 * Q; slot = slot + 1) begin
+      window_flags[1] <= transport[56:52];
+      for (slot = 2; slot <= 2 * Q - 1; slot = slot + 1) begin
         window_d[slot] <= window_d[slot-1];
       end
       for (slot = 2; slot <= Q; slot = slot + 1) begin
-        window_centre[slot] <= window_centre[slot-1];
+        window_flags[slot] <= window_flags[slot-1];
+      end
+      for (slot = 1; slot <= Q - 1; slot = slot + 1) begin
         window_in_segment[slot] <= window_in_segment[slot-1];
       end
     end
   end
 
-  // neighbours in order of d from -Q to Q
+  // centre operands, a cycle ahead
+  wire [35:0] centre_operands;
+
+  generate
+    if (Q > 1) begin : g_centre_line
+      reg [35:0] window_centre [1:Q-1];
+      integer    centre_slot;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (centre_slot = 1; centre_slot <= Q - 1; centre_slot = centre_slot + 1) begin
+            window_centre[centre_slot] <= 36'd0;
+          end
+        end else begin
+          window_centre[1] <= transport[35:0];
+          for (centre_slot = 2; centre_slot <= Q - 1; centre_slot = centre_slot + 1) begin
+            window_centre[centre_slot] <= window_centre[centre_slot-1];
+          end
+        end
+      end
+
+      assign centre_operands = window_centre[Q-1];
+    end else begin : g_centre_transport
+      assign centre_operands = transport[35:0];
+    end
+  endgenerate
+
+  // neighbours in order of d from -Q to Q, a cycle ahead
   wire [32*Q-1:0] neighbour_d;
 
   generate
     for (n = 0; n < NEIGHBOURS; n = n + 1) begin : g_neighbour
       if (n == 0) begin : g_newest
-        assign neighbour_d[15:0] = transport[51:36];
+        assign neighbour_d[15:0] = transport_next[51:36];
+      end else if (n == 1 && n < Q) begin : g_transport
+        assign neighbour_d[31:16] = transport[51:36];
       end else if (n < Q) begin : g_later
-        assign neighbour_d[16*n+15:16*n] = window_d[n];
+        assign neighbour_d[16*n+15:16*n] = window_d[n-1];
       end else begin : g_earlier
-        assign neighbour_d[16*n+15:16*n] = window_d[n+1];
+        assign neighbour_d[16*n+15:16*n] = window_d[n];
       end
     end
   endgenerate
@@ -195,10 +233,10 @@ module icic_branch #(
   ) u_regen (
     .clk             (clk),
     .rst_n           (rst_n),
-    .centre_y        (window_centre[Q][19:0]),
-    .centre_h        (window_centre[Q][35:20]),
+    .centre_y        (centre_operands[19:0]),
+    .centre_h        (centre_operands[35:20]),
     .neighbour_d     (neighbour_d),
-    .neighbour_valid (window_in_segment[Q]),
+    .neighbour_valid (window_in_segment[Q-1]),
     .product_a       (product_a),
     .product_w       (product_w),
     .product_g       (product_g)
@@ -208,7 +246,7 @@ module icic_branch #(
     if (!rst_n) begin
       product_flags <= 5'd0;
     end else begin
-      product_flags <= window_centre[Q][40:36];
+      product_flags <= window_flags[Q];
     end
   end
 

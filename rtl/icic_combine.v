@@ -26,8 +26,8 @@ module icic_combine #(
   output reg  [17:0]                         base_weight,
   output reg                                 base_null,
   output reg  [14*36-1:0]                    base_z,
-  output reg  [239:0]                        near_multiples,
-  output reg                                 near_q_zero,
+  output wire [239:0]                        near_multiples,
+  output wire                                near_q_zero,
   output reg  [239:0]                        loop_multiples,
   output reg                                 loop_q_zero
 );
@@ -53,7 +53,6 @@ module icic_combine #(
   integer n;
   integer d;
   genvar  neighbour;
-  genvar  e;
 
   function [23:0] kernel;
     input integer distance;
@@ -68,9 +67,12 @@ module icic_combine #(
     end
   endfunction
 
-  // one coefficient component times the levels of a table, slot per magnitude
+  // one coefficient component times the levels of a table, slot per magnitude, from the
+  // component and its multiples by 3 and 5
   function [119:0] level_multiples;
     input [23:0] coefficient;
+    input [25:0] triple;
+    input [26:0] quintuple;
     input [2:0]  table_code;
     reg signed [29:0] x;
     reg signed [29:0] x3;
@@ -81,8 +83,8 @@ module icic_combine #(
     reg signed [29:0] level_3;
     begin
       x = {{6{coefficient[23]}}, coefficient};
-      x3 = (x <<< 1) + x;
-      x5 = (x <<< 2) + x;
+      x3 = {{4{triple[25]}}, triple};
+      x5 = {{3{quintuple[26]}}, quintuple};
       case (table_code)
         TABLE_PILOT, TABLE_AUX: level_0 = (x5 <<< 4) + x5;
         TABLE_QPSK:             level_0 = (x5 <<< 3) + x5;
@@ -98,6 +100,109 @@ module icic_combine #(
       level_2 = (x3 <<< 4) + x;
       level_3 = (x <<< 6) + x5;
       level_multiples = {level_3, level_2, level_1, level_0};
+    end
+  endfunction
+
+  function [25:0] triple_of;
+    input [23:0] coefficient;
+    reg   [25:0] x;
+    begin
+      x = {{2{coefficient[23]}}, coefficient};
+      triple_of = (x << 1) + x;
+    end
+  endfunction
+
+  function [26:0] quintuple_of;
+    input [23:0] coefficient;
+    reg   [26:0] x;
+    begin
+      x = {{3{coefficient[23]}}, coefficient};
+      quintuple_of = (x << 2) + x;
+    end
+  endfunction
+
+  // radix-4 booth digits of a decision value, {negative, double, single} for each
+  function [11:0] booth_digits;
+    input [7:0] multiplier;
+    reg   [8:0] bits;
+    integer     j;
+    begin
+      bits = {multiplier, 1'b0};
+      for (j = 0; j < 4; j = j + 1) begin
+        booth_digits[3*j] = bits[2*j+1] ^ bits[2*j];
+        booth_digits[3*j+1] = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j])
+                              || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
+        booth_digits[3*j+2] = bits[2*j+2];
+      end
+    end
+  endfunction
+
+  // rows of one product, {increments, rows}; an increment j adds 4^j to complete a negated row
+  function [147:0] booth_rows;
+    input [11:0] digits;
+    input [23:0] coefficient;
+    input        subtract;
+    reg   [35:0] multiplicand;
+    reg   [35:0] chosen;
+    reg          negative;
+    integer      j;
+    begin
+      multiplicand = {{12{coefficient[23]}}, coefficient};
+      for (j = 0; j < 4; j = j + 1) begin
+        chosen = ({36{digits[3*j]}} & multiplicand) | ({36{digits[3*j+1]}} & (multiplicand << 1));
+        negative = digits[3*j+2] ^ subtract;
+        booth_rows[36*j +: 36] = (chosen ^ {36{negative}}) << (2 * j);
+        booth_rows[144+j] = negative;
+      end
+    end
+  endfunction
+
+  // three words to two, {carry, sum}
+  function [71:0] carry_save;
+    input [35:0] first;
+    input [35:0] second;
+    input [35:0] third;
+    begin
+      carry_save[35:0] = first ^ second ^ third;
+      carry_save[71:36] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+  endfunction
+
+  // an addend and two products as a carry-save pair, {carry, sum}; the addend's low byte is zero
+  function [71:0] product_pair;
+    input [11:0] digits_first;
+    input [23:0] coefficient_first;
+    input        subtract_first;
+    input [11:0] digits_second;
+    input [23:0] coefficient_second;
+    input        subtract_second;
+    input [35:0] addend;
+    reg [147:0] first;
+    reg [147:0] second;
+    reg [35:0]  increments;
+    reg [71:0]  level_0;
+    reg [71:0]  level_1;
+    reg [71:0]  level_2;
+    reg [71:0]  level_3;
+    reg [71:0]  level_4;
+    reg [71:0]  level_5;
+    integer     j;
+    begin
+      first = booth_rows(digits_first, coefficient_first, subtract_first);
+      second = booth_rows(digits_second, coefficient_second, subtract_second);
+      increments = addend;
+      // the two increments at 4^j, as the two bits of their sum
+      for (j = 0; j < 4; j = j + 1) begin
+        increments[2*j] = first[144+j] ^ second[144+j];
+        increments[2*j+1] = first[144+j] & second[144+j];
+      end
+      level_0 = carry_save(first[35:0], first[71:36], first[107:72]);
+      level_1 = carry_save(first[143:108], second[35:0], second[71:36]);
+      level_2 = carry_save(second[107:72], second[143:108], increments);
+      level_3 = carry_save(level_0[35:0], level_0[71:36], level_1[35:0]);
+      level_4 = carry_save(level_1[71:36], level_2[35:0], level_2[71:36]);
+      level_5 = carry_save(level_3[35:0], level_3[71:36], level_4[35:0]);
+      product_pair = carry_save(level_5[35:0], level_5[71:36], level_4[71:36]);
     end
   endfunction
 
@@ -243,17 +348,13 @@ module icic_combine #(
   wire [23:0] w_81 = w_80 + w_wide;
   wire [23:0] w_118 = (w_wide << 7) - (w_wide << 3) - (w_wide << 1);
 
-  reg [92:0] threshold_next;
-  reg [2:0]  beyond_next;
+  reg [2:0] beyond_next;
 
   always @* begin
-    threshold_next = 93'd0;
     beyond_next = 3'b111;
     if (table_next == TABLE_QAM64) begin
-      threshold_next = {w_118, 7'd0, w_79, 7'd0, w_40, 7'd0};
       beyond_next = 3'b000;
     end else if (table_next == TABLE_QAM16) begin
-      threshold_next = {62'd0, w_81, 7'd0};
       beyond_next = 3'b110;
     end
   end
@@ -285,7 +386,10 @@ module icic_combine #(
   reg [24*NEIGHBOURS-1:0] c_r;
   reg [24*NEIGHBOURS-1:0] c_i;
   reg [2:0]               table_coefficient;
-  reg [92:0]              threshold_coefficient;
+  reg [23:0]              w_40_coefficient;
+  reg [23:0]              w_79_coefficient;
+  reg [23:0]              w_81_coefficient;
+  reg [23:0]              w_118_coefficient;
   reg [2:0]               beyond_coefficient;
   reg [1:0]               centre_coefficient;
   reg signed [20:0]       a_i_coefficient;
@@ -299,7 +403,10 @@ module icic_combine #(
       c_r <= {24*NEIGHBOURS{1'b0}};
       c_i <= {24*NEIGHBOURS{1'b0}};
       table_coefficient <= TABLE_ZERO;
-      threshold_coefficient <= 93'd0;
+      w_40_coefficient <= 24'd0;
+      w_79_coefficient <= 24'd0;
+      w_81_coefficient <= 24'd0;
+      w_118_coefficient <= 24'd0;
       beyond_coefficient <= 3'b000;
       centre_coefficient <= 2'b00;
       a_i_coefficient <= 21'sd0;
@@ -311,7 +418,10 @@ module icic_combine #(
       c_r <= c_r_next;
       c_i <= c_i_next;
       table_coefficient <= table_next;
-      threshold_coefficient <= threshold_next;
+      w_40_coefficient <= w_40;
+      w_79_coefficient <= w_79;
+      w_81_coefficient <= w_81;
+      w_118_coefficient <= w_118;
       beyond_coefficient <= beyond_next;
       centre_coefficient <= {table_next == TABLE_PILOT, pilot_value};
       a_i_coefficient <= a_i_sum;
@@ -350,65 +460,83 @@ module icic_combine #(
     end
   end
 
-  // far terms
-  reg signed [35:0] z_i_next;
-  reg signed [35:0] z_q_next;
-  reg signed [35:0] c_r_wide;
-  reg signed [35:0] c_i_wide;
-  reg signed [35:0] s_i_wide;
-  reg signed [35:0] s_q_wide;
+  // far terms as a carry-save pair, 2^13 A less C_-d S[k+d]
+  reg [71:0] z_i_pair;
+  reg [71:0] z_q_pair;
+  reg [71:0] term_i_pair;
+  reg [71:0] term_q_pair;
+  reg [11:0] digits_i;
+  reg [11:0] digits_q;
+  reg [23:0] later_r;
+  reg [23:0] later_i;
 
   always @* begin
-    z_i_next = {{2{a_i_coefficient[20]}}, a_i_coefficient, 13'd0};
-    z_q_next = {{2{a_q_coefficient[20]}}, a_q_coefficient, 13'd0};
+    z_i_pair = 72'd0;
+    z_q_pair = 72'd0;
     for (d = 1; d <= Q; d = d + 1) begin
-      c_r_wide = {{12{c_r[24*(Q-d)+23]}}, c_r[24*(Q-d) +: 24]};
-      c_i_wide = {{12{c_i[24*(Q-d)+23]}}, c_i[24*(Q-d) +: 24]};
-      s_i_wide = {{28{later_decision[16*(d-1)+7]}}, later_decision[16*(d-1) +: 8]};
-      s_q_wide = {{28{later_decision[16*(d-1)+15]}}, later_decision[16*(d-1)+8 +: 8]};
-      z_i_next = z_i_next - c_r_wide * s_i_wide + c_i_wide * s_q_wide;
-      z_q_next = z_q_next - c_r_wide * s_q_wide - c_i_wide * s_i_wide;
+      later_r = c_r[24*(Q-d) +: 24];
+      later_i = c_i[24*(Q-d) +: 24];
+      digits_i = booth_digits(later_decision[16*(d-1) +: 8]);
+      digits_q = booth_digits(later_decision[16*(d-1)+8 +: 8]);
+      if (d == 1) begin
+        z_i_pair = product_pair(digits_i, later_r, 1'b1, digits_q, later_i, 1'b0,
+                                {{2{a_i_coefficient[20]}}, a_i_coefficient, 13'd0});
+        z_q_pair = product_pair(digits_q, later_r, 1'b1, digits_i, later_i, 1'b1,
+                                {{2{a_q_coefficient[20]}}, a_q_coefficient, 13'd0});
+      end else begin
+        term_i_pair = product_pair(digits_i, later_r, 1'b1, digits_q, later_i, 1'b0, 36'd0);
+        term_q_pair = product_pair(digits_q, later_r, 1'b1, digits_i, later_i, 1'b1, 36'd0);
+        z_i_pair = carry_save(z_i_pair[35:0], z_i_pair[71:36], term_i_pair[35:0]);
+        z_i_pair = carry_save(z_i_pair[35:0], z_i_pair[71:36], term_i_pair[71:36]);
+        z_q_pair = carry_save(z_q_pair[35:0], z_q_pair[71:36], term_q_pair[35:0]);
+        z_q_pair = carry_save(z_q_pair[35:0], z_q_pair[71:36], term_q_pair[71:36]);
+      end
     end
   end
 
-  // coefficients of earlier carriers, zero beyond the band
-  wire [23:0] earlier_r [1:3];
-  wire [23:0] earlier_i [1:3];
+  // thresholds of the table, slots 4 to 6
+  reg [92:0] threshold_select;
 
-  generate
-    for (e = 1; e <= 3; e = e + 1) begin : g_earlier
-      if (e <= Q) begin : g_inside
-        assign earlier_r[e] = c_r[24*(Q+e-1) +: 24];
-        assign earlier_i[e] = c_i[24*(Q+e-1) +: 24];
-      end else begin : g_outside
-        assign earlier_r[e] = 24'd0;
-        assign earlier_i[e] = 24'd0;
-      end
+  always @* begin
+    threshold_select = 93'd0;
+    if (table_coefficient == TABLE_QAM64) begin
+      threshold_select = {w_118_coefficient, 7'd0, w_79_coefficient, 7'd0, w_40_coefficient, 7'd0};
+    end else if (table_coefficient == TABLE_QAM16) begin
+      threshold_select = {62'd0, w_81_coefficient, 7'd0};
     end
-  endgenerate
+  end
 
-  // far stage and multiples of C_1 and C_2 by the levels of carriers k-1 and k-2
-  reg signed [35:0] z_i_far;
-  reg signed [35:0] z_q_far;
-  reg [239:0]       loop_multiples_far;
-  reg               loop_q_zero_far;
-  reg [239:0]       near_multiples_far;
-  reg               near_q_zero_far;
-  reg [2:0]         table_far;
-  reg [92:0]        threshold_far;
-  reg [2:0]         beyond_far;
-  reg [1:0]         centre_far;
-  reg [17:0]        w_far;
-  reg               null_far;
+  // far stage; C_1 and its multiples by 3 and 5, whose levels are taken a stage later. The two
+  // low bits of a carry word are zero and are not held
+  reg [35:0]  z_i_far_sum;
+  reg [35:2]  z_i_far_carry;
+  reg [35:0]  z_q_far_sum;
+  reg [35:2]  z_q_far_carry;
+  reg [23:0]  loop_coefficient_r;
+  reg [25:0]  loop_triple_r;
+  reg [26:0]  loop_quintuple_r;
+  reg [23:0]  loop_coefficient_i;
+  reg [25:0]  loop_triple_i;
+  reg [26:0]  loop_quintuple_i;
+  reg [2:0]   table_far;
+  reg [92:0]  threshold_far;
+  reg [2:0]   beyond_far;
+  reg [1:0]   centre_far;
+  reg [17:0]  w_far;
+  reg         null_far;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      z_i_far <= 36'sd0;
-      z_q_far <= 36'sd0;
-      loop_multiples_far <= 240'd0;
-      loop_q_zero_far <= 1'b0;
-      near_multiples_far <= 240'd0;
-      near_q_zero_far <= 1'b0;
+      z_i_far_sum <= 36'd0;
+      z_i_far_carry <= 34'd0;
+      z_q_far_sum <= 36'd0;
+      z_q_far_carry <= 34'd0;
+      loop_coefficient_r <= 24'd0;
+      loop_triple_r <= 26'd0;
+      loop_quintuple_r <= 27'd0;
+      loop_coefficient_i <= 24'd0;
+      loop_triple_i <= 26'd0;
+      loop_quintuple_i <= 27'd0;
       table_far <= TABLE_ZERO;
       threshold_far <= 93'd0;
       beyond_far <= 3'b000;
@@ -416,14 +544,18 @@ module icic_combine #(
       w_far <= 18'd0;
       null_far <= 1'b0;
     end else begin
-      z_i_far <= z_i_next;
-      z_q_far <= z_q_next;
-      loop_multiples_far <= {level_multiples(earlier_i[1], table_far), level_multiples(earlier_r[1], table_far)};
-      loop_q_zero_far <= (table_far == TABLE_PILOT) || (table_far == TABLE_AUX);
-      near_multiples_far <= {level_multiples(earlier_i[2], base_table), level_multiples(earlier_r[2], base_table)};
-      near_q_zero_far <= (base_table == TABLE_PILOT) || (base_table == TABLE_AUX);
+      z_i_far_sum <= z_i_pair[35:0];
+      z_i_far_carry <= z_i_pair[71:38];
+      z_q_far_sum <= z_q_pair[35:0];
+      z_q_far_carry <= z_q_pair[71:38];
+      loop_coefficient_r <= c_r[24*Q +: 24];
+      loop_triple_r <= triple_of(c_r[24*Q +: 24]);
+      loop_quintuple_r <= quintuple_of(c_r[24*Q +: 24]);
+      loop_coefficient_i <= c_i[24*Q +: 24];
+      loop_triple_i <= triple_of(c_i[24*Q +: 24]);
+      loop_quintuple_i <= quintuple_of(c_i[24*Q +: 24]);
       table_far <= table_coefficient;
-      threshold_far <= threshold_coefficient;
+      threshold_far <= threshold_select;
       beyond_far <= beyond_coefficient;
       centre_far <= centre_coefficient;
       w_far <= w_coefficient;
@@ -431,52 +563,100 @@ module icic_combine #(
     end
   end
 
-  // terms with d >= 3 join the base
-  wire signed [35:0] z_i_joined;
-  wire signed [35:0] z_q_joined;
+  // C_2 and C_3 for a wider band, and the terms with d >= 3 that join the base
+  wire [35:0] z_i_join;
+  wire [35:0] z_q_join;
 
   generate
-    if (Q >= 3) begin : g_third
-      reg [239:0] third_multiples;
-      reg         third_q_zero;
+    if (Q >= 2) begin : g_near
+      reg [23:0]  near_coefficient_r;
+      reg [25:0]  near_triple_r;
+      reg [26:0]  near_quintuple_r;
+      reg [23:0]  near_coefficient_i;
+      reg [25:0]  near_triple_i;
+      reg [26:0]  near_quintuple_i;
       reg [2:0]   table_near;
+      reg [239:0] near_multiples_base;
+      reg         near_q_zero_base;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          third_multiples <= 240'd0;
-          third_q_zero <= 1'b0;
+          near_coefficient_r <= 24'd0;
+          near_triple_r <= 26'd0;
+          near_quintuple_r <= 27'd0;
+          near_coefficient_i <= 24'd0;
+          near_triple_i <= 26'd0;
+          near_quintuple_i <= 27'd0;
           table_near <= TABLE_ZERO;
+          near_multiples_base <= 240'd0;
+          near_q_zero_base <= 1'b0;
         end else begin
-          third_multiples <= {level_multiples(earlier_i[3], table_near), level_multiples(earlier_r[3], table_near)};
-          third_q_zero <= (table_near == TABLE_PILOT) || (table_near == TABLE_AUX);
+          near_coefficient_r <= c_r[24*(Q+1) +: 24];
+          near_triple_r <= triple_of(c_r[24*(Q+1) +: 24]);
+          near_quintuple_r <= quintuple_of(c_r[24*(Q+1) +: 24]);
+          near_coefficient_i <= c_i[24*(Q+1) +: 24];
+          near_triple_i <= triple_of(c_i[24*(Q+1) +: 24]);
+          near_quintuple_i <= quintuple_of(c_i[24*(Q+1) +: 24]);
           table_near <= base_table;
+          near_multiples_base <= {level_multiples(near_coefficient_i, near_triple_i, near_quintuple_i, table_near),
+                                  level_multiples(near_coefficient_r, near_triple_r, near_quintuple_r, table_near)};
+          near_q_zero_base <= (table_near == TABLE_PILOT) || (table_near == TABLE_AUX);
         end
       end
 
-      wire       positive_i = loop_decision[2];
-      wire       positive_q = loop_decision[5] && !third_q_zero;
-      wire       negative_q = !loop_decision[5] && !third_q_zero;
-      wire [29:0] r_by_i = select_multiple(third_multiples[119:0], loop_decision[1:0]);
-      wire [29:0] i_by_i = select_multiple(third_multiples[239:120], loop_decision[1:0]);
-      wire [29:0] r_by_q = select_multiple(third_multiples[119:0], loop_decision[4:3]) & {30{!third_q_zero}};
-      wire [29:0] i_by_q = select_multiple(third_multiples[239:120], loop_decision[4:3]) & {30{!third_q_zero}};
+      assign near_multiples = near_multiples_base;
+      assign near_q_zero = near_q_zero_base;
 
-      // less Re and Im of C_3 S[k-3], signs by inversion with carry-in
-      assign z_i_joined = z_i_far + (widen(r_by_i) ^ {36{positive_i}}) + (widen(i_by_q) ^ {36{negative_q}})
+      if (Q >= 3) begin : g_third
+        wire [23:0]  third_r = c_r[24*(Q+2) +: 24];
+        wire [23:0]  third_i = c_i[24*(Q+2) +: 24];
+        reg  [239:0] third_multiples;
+        reg          third_q_zero;
+
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            third_multiples <= 240'd0;
+            third_q_zero <= 1'b0;
+          end else begin
+            third_multiples <= {level_multiples(third_i, triple_of(third_i), quintuple_of(third_i), table_near),
+                                level_multiples(third_r, triple_of(third_r), quintuple_of(third_r), table_near)};
+            third_q_zero <= (table_near == TABLE_PILOT) || (table_near == TABLE_AUX);
+          end
+        end
+
+        wire        positive_i = loop_decision[2];
+        wire        positive_q = loop_decision[5] && !third_q_zero;
+        wire        negative_q = !loop_decision[5] && !third_q_zero;
+        wire [29:0] r_by_i = select_multiple(third_multiples[119:0], loop_decision[1:0]);
+        wire [29:0] i_by_i = select_multiple(third_multiples[239:120], loop_decision[1:0]);
+        wire [29:0] r_by_q = select_multiple(third_multiples[119:0], loop_decision[4:3]) & {30{!third_q_zero}};
+        wire [29:0] i_by_q = select_multiple(third_multiples[239:120], loop_decision[4:3]) & {30{!third_q_zero}};
+
+        // less Re and Im of C_3 S[k-3], signs by inversion with carry-in
+        assign z_i_join = (widen(r_by_i) ^ {36{positive_i}}) + (widen(i_by_q) ^ {36{negative_q}})
                           + {35'd0, positive_i} + {35'd0, negative_q};
-      assign z_q_joined = z_q_far + (widen(r_by_q) ^ {36{positive_q}}) + (widen(i_by_i) ^ {36{positive_i}})
+        assign z_q_join = (widen(r_by_q) ^ {36{positive_q}}) + (widen(i_by_i) ^ {36{positive_i}})
                           + {35'd0, positive_q} + {35'd0, positive_i};
-    end else begin : g_no_third
-      assign z_i_joined = z_i_far;
-      assign z_q_joined = z_q_far;
+      end else begin : g_no_third
+        assign z_i_join = 36'd0;
+        assign z_q_join = 36'd0;
+      end
+    end else begin : g_no_near
+      assign near_multiples = 240'd0;
+      assign near_q_zero = 1'b0;
+      assign z_i_join = 36'd0;
+      assign z_q_join = 36'd0;
     end
   endgenerate
 
-  // base less each threshold, slots 0 to 6 in rising order of threshold
+  // base less each threshold, slots 0 to 6 in rising order of threshold; each slot takes the
+  // pair and its threshold in one sum, so that no carry-propagate add precedes another
   wire signed [35:0] limit_0 = beyond_far[0] ? BEYOND : {5'd0, threshold_far[30:0]};
   wire signed [35:0] limit_1 = beyond_far[1] ? BEYOND : {5'd0, threshold_far[61:31]};
   wire signed [35:0] limit_2 = beyond_far[2] ? BEYOND : {5'd0, threshold_far[92:62]};
   wire signed [35:0] limit_centre = centre_far[1] ? (centre_far[0] ? BEYOND : -BEYOND) : 36'sd0;
+  wire [35:0]        z_i_carry = {z_i_far_carry, 2'b00};
+  wire [35:0]        z_q_carry = {z_q_far_carry, 2'b00};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,23 +665,30 @@ module icic_combine #(
       base_centre <= 2'b00;
       base_weight <= 18'd0;
       base_null <= 1'b0;
-      near_multiples <= 240'd0;
-      near_q_zero <= 1'b0;
       loop_multiples <= 240'd0;
       loop_q_zero <= 1'b0;
     end else begin
-      base_z <= {z_q_joined - limit_2, z_q_joined - limit_1, z_q_joined - limit_0, z_q_joined,
-                 z_q_joined + limit_0, z_q_joined + limit_1, z_q_joined + limit_2,
-                 z_i_joined - limit_2, z_i_joined - limit_1, z_i_joined - limit_0, z_i_joined - limit_centre,
-                 z_i_joined + limit_0, z_i_joined + limit_1, z_i_joined + limit_2};
+      base_z <= {z_q_far_sum + z_q_carry + z_q_join - limit_2,
+                 z_q_far_sum + z_q_carry + z_q_join - limit_1,
+                 z_q_far_sum + z_q_carry + z_q_join - limit_0,
+                 z_q_far_sum + z_q_carry + z_q_join,
+                 z_q_far_sum + z_q_carry + z_q_join + limit_0,
+                 z_q_far_sum + z_q_carry + z_q_join + limit_1,
+                 z_q_far_sum + z_q_carry + z_q_join + limit_2,
+                 z_i_far_sum + z_i_carry + z_i_join - limit_2,
+                 z_i_far_sum + z_i_carry + z_i_join - limit_1,
+                 z_i_far_sum + z_i_carry + z_i_join - limit_0,
+                 z_i_far_sum + z_i_carry + z_i_join - limit_centre,
+                 z_i_far_sum + z_i_carry + z_i_join + limit_0,
+                 z_i_far_sum + z_i_carry + z_i_join + limit_1,
+                 z_i_far_sum + z_i_carry + z_i_join + limit_2};
       base_table <= table_far;
       base_centre <= centre_far;
       base_weight <= w_far;
       base_null <= null_far;
-      near_multiples <= near_multiples_far;
-      near_q_zero <= near_q_zero_far;
-      loop_multiples <= loop_multiples_far;
-      loop_q_zero <= loop_q_zero_far;
+      loop_multiples <= {level_multiples(loop_coefficient_i, loop_triple_i, loop_quintuple_i, base_table),
+                         level_multiples(loop_coefficient_r, loop_triple_r, loop_quintuple_r, base_table)};
+      loop_q_zero <= (base_table == TABLE_PILOT) || (base_table == TABLE_AUX);
     end
   end
 

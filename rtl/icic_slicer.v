@@ -50,6 +50,9 @@ module icic_slicer #(
   // forced threshold of a pilot's slot 3
   localparam signed [35:0] BEYOND = 36'sh4_0000_0000;
 
+  // offset of the two loop terms together, 2^29 each
+  localparam [35:0] TERM_OFFSET = 36'h0_4000_0000;
+
   integer axis;
   integer slot;
 
@@ -82,6 +85,44 @@ module icic_slicer #(
       end else begin
         encode = {1'b0, !above[1], !(above[2] ^ above[1] ^ above[0])};
       end
+    end
+  endfunction
+
+  // one-hot select by sign and magnitude, {positive 3 to 0, negative 3 to 0}, from a thermometer
+  // code of compares; index n of the code, the count of compares passed, is sign n >= 4 and
+  // magnitude n - 4 or 3 - n
+  function [7:0] thermometer_edge;
+    input [6:0] above;
+    begin
+      thermometer_edge[0] = above[2] && !above[3];
+      thermometer_edge[1] = above[1] && !above[2];
+      thermometer_edge[2] = above[0] && !above[1];
+      thermometer_edge[3] = !above[0];
+      thermometer_edge[4] = above[3] && !above[4];
+      thermometer_edge[5] = above[4] && !above[5];
+      thermometer_edge[6] = above[5] && !above[6];
+      thermometer_edge[7] = above[6];
+    end
+  endfunction
+
+  // a multiple picked by a one-hot select, {inverted 3 to 0, plain 3 to 0}
+  function [29:0] signed_multiple;
+    input [119:0] multiples;
+    input [7:0]   select;
+    integer       magnitude;
+    begin
+      signed_multiple = 30'd0;
+      for (magnitude = 0; magnitude < 4; magnitude = magnitude + 1) begin
+        signed_multiple = signed_multiple | (multiples[30*magnitude +: 30] & {30{select[magnitude]}})
+                          | (~multiples[30*magnitude +: 30] & {30{select[magnitude+4]}});
+      end
+    end
+  endfunction
+
+  function quadrature_zero;
+    input [2:0] table_code;
+    begin
+      quadrature_zero = (table_code == TABLE_PILOT) || (table_code == TABLE_AUX);
     end
   endfunction
 
@@ -180,23 +221,46 @@ module icic_slicer #(
     end
   endfunction
 
-  // near stage: the term of S[k-2] joins
-  wire [73:0] near_terms_i = neighbour_terms(near_multiples, near_q_zero, loop_decision, 1'b0);
-  wire [73:0] near_terms_q = neighbour_terms(near_multiples, near_q_zero, loop_decision, 1'b1);
+  // near stage: the term of S[k-2] joins, and the offset of the loop terms is taken off; a band
+  // of one has no such term
+  wire [14*36-1:0] near_z_next;
 
-  reg [14*36-1:0] near_z_next;
-  reg [73:0]      near_terms;
+  generate
+    if (BAND_HALF_WIDTH >= 2) begin : g_near_term
+      wire [73:0] near_terms_i = neighbour_terms(near_multiples, near_q_zero, loop_decision, 1'b0);
+      wire [73:0] near_terms_q = neighbour_terms(near_multiples, near_q_zero, loop_decision, 1'b1);
 
-  always @* begin
-    for (axis = 0; axis < 2; axis = axis + 1) begin
-      near_terms = (axis == 0) ? near_terms_i : near_terms_q;
-      for (slot = 0; slot < 7; slot = slot + 1) begin
-        near_z_next[36*(7*axis+slot) +: 36] = base_z[36*(7*axis+slot) +: 36] + near_terms[35:0]
-                                             + near_terms[71:36] + {35'd0, near_terms[72]}
-                                             + {35'd0, near_terms[73]};
+      reg [14*36-1:0] near_sum;
+      reg [73:0]      near_terms;
+      integer         near_axis;
+      integer         near_slot;
+
+      always @* begin
+        for (near_axis = 0; near_axis < 2; near_axis = near_axis + 1) begin
+          near_terms = (near_axis == 0) ? near_terms_i : near_terms_q;
+          for (near_slot = 0; near_slot < 7; near_slot = near_slot + 1) begin
+            near_sum[36*(7*near_axis+near_slot) +: 36] = base_z[36*(7*near_axis+near_slot) +: 36]
+                                                         + near_terms[35:0] + near_terms[71:36]
+                                                         + {35'd0, near_terms[72]}
+                                                         + {35'd0, near_terms[73]} - TERM_OFFSET;
+          end
+        end
       end
+
+      assign near_z_next = near_sum;
+    end else begin : g_no_near_term
+      reg [14*36-1:0] near_sum;
+      integer         near_slot;
+
+      always @* begin
+        for (near_slot = 0; near_slot < 14; near_slot = near_slot + 1) begin
+          near_sum[36*near_slot +: 36] = base_z[36*near_slot +: 36] - TERM_OFFSET;
+        end
+      end
+
+      assign near_z_next = near_sum;
     end
-  end
+  endgenerate
 
   reg [14*36-1:0] near_z;
   reg             near_valid;
@@ -238,14 +302,31 @@ module icic_slicer #(
     end
   end
 
-  // loop: multiples of C_1[k] selected by the index of carrier k-1, signs of the sums
-  wire [73:0] loop_terms_i = neighbour_terms(near_loop_multiples, near_loop_q_zero, loop_decision, 1'b0);
-  wire [73:0] loop_terms_q = neighbour_terms(near_loop_multiples, near_loop_q_zero, loop_decision, 1'b1);
+  // loop: multiples of C_1[k] selected by the decision of carrier k-1, signs of the sums. The
+  // selects are held one-hot by sign and magnitude, in a copy for each set of multiples, so
+  // that no decode and no sign inversion stand between the decision registers and the adders
+  reg [7:0] select_by_i_r;
+  reg [7:0] select_by_i_i;
+  reg [7:0] select_by_q_r;
+  reg [7:0] select_by_q_i;
+
+  // C_i S_q joins the I axis with the opposite sign, so its select swaps the halves
+  wire [7:0]  select_by_q_opposite = {select_by_q_i[3:0], select_by_q_i[7:4]};
+  wire        positive_i = loop_decision[2];
+  wire        positive_q = loop_decision[5] && !near_loop_q_zero;
+  wire        negative_q = !loop_decision[5] && !near_loop_q_zero;
+  wire [29:0] r_by_i = signed_multiple(near_loop_multiples[119:0], select_by_i_r);
+  wire [29:0] i_by_i = signed_multiple(near_loop_multiples[239:120], select_by_i_i);
+  wire [29:0] r_by_q = signed_multiple(near_loop_multiples[119:0], select_by_q_r);
+  wire [29:0] i_by_q = signed_multiple(near_loop_multiples[239:120], select_by_q_opposite);
 
   reg [6:0]  above_i;
   reg [6:0]  above_q;
-  reg [73:0] loop_terms;
   reg [35:0] operand;
+  reg [35:0] first;
+  reg [35:0] second;
+  reg        carry_first;
+  reg        carry_second;
   reg [35:0] partial;
   reg [34:0] carry;
   reg [35:0] total;
@@ -258,13 +339,17 @@ module icic_slicer #(
     centre_i_next = 36'sd0;
     centre_q_next = 36'sd0;
     for (axis = 0; axis < 2; axis = axis + 1) begin
-      loop_terms = (axis == 0) ? loop_terms_i : loop_terms_q;
+      // each term plus 2^29, so that no sign extension fans out across the upper bits
+      first = (axis == 0) ? {6'd0, !r_by_i[29], r_by_i[28:0]} : {6'd0, !r_by_q[29], r_by_q[28:0]};
+      second = (axis == 0) ? {6'd0, !i_by_q[29], i_by_q[28:0]} : {6'd0, !i_by_i[29], i_by_i[28:0]};
+      carry_first = (axis == 0) ? positive_i : positive_q;
+      carry_second = (axis == 0) ? negative_q : positive_i;
       for (slot = 0; slot < 7; slot = slot + 1) begin
         operand = near_z[36*(7*axis+slot) +: 36];
-        partial = operand ^ loop_terms[35:0] ^ loop_terms[71:36];
-        carry = (operand[34:0] & loop_terms[34:0]) | (operand[34:0] & loop_terms[70:36])
-                | (loop_terms[34:0] & loop_terms[70:36]);
-        total = partial + {carry, loop_terms[72]} + {35'd0, loop_terms[73]};
+        partial = operand ^ first ^ second;
+        carry = (operand[34:0] & first[34:0]) | (operand[34:0] & second[34:0])
+                | (first[34:0] & second[34:0]);
+        total = partial + {carry, carry_first} + {35'd0, carry_second};
         if (axis == 0) begin
           above_i[slot] = !total[35];
         end else begin
@@ -280,6 +365,12 @@ module icic_slicer #(
     end
   end
 
+  // the compares of an axis pass the thresholds in rising order, so they form a thermometer code
+  // whose edge gives the one-hot select; a slot without a carrier selects index 0
+  wire [7:0] select_i_next = near_valid ? thermometer_edge(above_i) : 8'b0000_0001;
+  wire [7:0] select_q_live = near_valid ? thermometer_edge(above_q) : 8'b0000_0001;
+  wire [7:0] select_q_next = select_q_live & {8{!quadrature_zero(near_table)}};
+
   reg [2:0]         loop_table;
   reg signed [35:0] loop_z_i;
   reg signed [35:0] loop_z_q;
@@ -294,6 +385,10 @@ module icic_slicer #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_decision <= 6'd0;
+      select_by_i_r <= 8'b0000_0001;
+      select_by_i_i <= 8'b0000_0001;
+      select_by_q_r <= 8'b0000_0001;
+      select_by_q_i <= 8'b0000_0001;
       loop_z_i <= 36'sd0;
       loop_z_q <= 36'sd0;
       loop_valid <= 1'b0;
@@ -307,6 +402,10 @@ module icic_slicer #(
     end else begin
       // a slot without a carrier decides index 0, so that no unknown value reaches the next select
       loop_decision <= {encode(above_q), encode(above_i)} & {6{near_valid}};
+      select_by_i_r <= select_i_next;
+      select_by_i_i <= select_i_next;
+      select_by_q_r <= select_q_next;
+      select_by_q_i <= select_q_next;
       loop_z_i <= centre_i_next;
       loop_z_q <= centre_q_next;
       loop_valid <= near_valid;
@@ -370,6 +469,8 @@ module icic_slicer #(
         assert (loop_valid && (loop_pass == near_pass) && (loop_parity == near_parity)
                 && (loop_index + 9'd1 == near_index));
       end
+      assert (select_by_i_r == (8'd1 << loop_decision[2:0]));
+      assert (select_by_q_r == ((8'd1 << loop_decision[5:3]) & {8{!near_loop_q_zero}}));
       assert (!(decision_write_enable[0] && decision_read_enable[0]
                 && (decision_write_address_0 == decision_read_address_0)));
       assert (!(decision_write_enable[1] && decision_read_enable[1]
