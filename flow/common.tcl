@@ -47,3 +47,123 @@ proc report_stage {name} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# nets and clock arrivals
+proc clock_arrival {pin} {
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    set object [get_ports $pin]
+  }
+  get_property $object arrival_max_rise
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_arrival "[$register getName]/CLK"]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+
+# registers at the memories' pins
+proc is_register {inst} {
+  expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
+}
+
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf_|dlygate|inv_)} [[$inst getMaster] getName]
+}
+
+# the register that drives a memory input or takes a memory output, through
+# buffers only
+proc pin_register {iterm} {
+  set net [$iterm getNet]
+  set input [$iterm isInputSignal]
+  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    if {$input} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        return $inst
+      }
+      if {![is_buffer $inst]} {
+        return ""
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set next "NULL"
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[is_register $inst] && [[$load getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[is_buffer $inst] && [llength [$net getITerms]] == 2} {
+          set next [[lindex [lmap output [$inst getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}] 0] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return ""
+}
+
+proc memory_signal_pins {memory} {
+  set pins {}
+  foreach iterm [$memory getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} continue
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [regexp {CLK$} [[$iterm getMTerm] getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+# memory clock pins against the registers at their port's pins
+proc report_memory_clock_leads {stage} {
+  set leads {}
+  foreach memory [[ord::get_db_block] getInsts] {
+    if {![[$memory getMaster] isBlock]} continue
+    foreach clock_iterm [$memory getITerms] {
+      set pin [[$clock_iterm getMTerm] getName]
+      if {![regexp {^([AB])_CLK$} $pin -> port] || [$clock_iterm getNet] eq "NULL"} continue
+      set registers {}
+      foreach iterm [memory_signal_pins $memory] {
+        if {[$iterm isInputSignal] && [string match "${port}_*" [[$iterm getMTerm] getName]]} {
+          set register [pin_register $iterm]
+          if {$register ne ""} {
+            lappend registers $register
+          }
+        }
+      }
+      set registers [lsort -unique $registers]
+      if {![llength $registers]} continue
+      set name "[$memory getName]/$pin"
+      set clock [clock_arrival $name]
+      set lead [expr {[mean_arrival $registers] - $clock}]
+      lappend leads $lead
+      puts [format "%s: %s clock at %.3f ns, %.3f ns ahead of its %d registers" $stage $name $clock $lead [llength $registers]]
+    }
+  }
+  if {[llength $leads]} {
+    puts [format "%s: memory clock leads from %.3f to %.3f ns, aim %.3f" $stage \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $::sram_clock_advance]
+  }
+}

@@ -33,11 +33,14 @@ set aspect_ratio 1.4
 set repair_allowance 0.18
 set core_margin 4.8
 set bank_gap_min 140.0
-set channel_a 70.0
-set channel_b 70.0
+# each channel carries the data of two bank rows to the gap between the
+# banks: 656 nets leave its west half, where a channel of 100 um gave the
+# global route 308 tracks
+set channel_a 200.0
+set channel_b 200.0
 set macro_halo 10.0
 set decision_channel 60.0
-set output_channel 60.0
+set output_channel 100.0
 set decision_offset 60.0
 set gap_density 0.3
 set track_pitch_x 0.48
@@ -76,8 +79,13 @@ set sync_first_stage {\.stage\[0\]}
 
 # placement
 set place_density 0.60
+set pin_register_rows 8
+set pin_register_reach 8.0
+set tie_fanout 8
+set tie_span 60.0
 set hold_margin 0.1
-set setup_margin 0.0
+# the slow corner's wires have 12% more capacitance than the extraction
+set setup_margin 0.1
 
 # clock tree
 set cts_cluster_size 8
@@ -95,9 +103,12 @@ set gate_delay_limit 12
 # routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
+set slew_margin 15
+set cap_margin 15
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+set antenna_margin 30
+set antenna_rounds 3
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -44,28 +44,6 @@ report_clock_latency
 # Each memory clock pin then moves up to the net from which a buffer at
 # the tap comes closest to its aim; wire on to the pin is priced per
 # micron and buffered by repair_clock_nets.
-proc clock_arrival {pin} {
-  set object [get_pins -quiet $pin]
-  if {$object eq ""} {
-    set object [get_ports $pin]
-  }
-  get_property $object arrival_max_rise
-}
-
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc driving_registers {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL" || $depth > 3} {
@@ -102,14 +80,6 @@ proc tree_nets {iterm} {
     set net [[$inst findITerm A] getNet]
   }
   return $nets
-}
-
-proc mean_arrival {registers} {
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [clock_arrival "[$register getName]/CLK"]}]
-  }
-  expr {$sum / [llength $registers]}
 }
 
 proc tap_estimate {item x y} {
@@ -226,14 +196,7 @@ estimate_parasitics -placement
 # timing against the built tree
 read_constraints 1
 estimate_parasitics -placement
-foreach memory [$block getInsts] {
-  if {![[$memory getMaster] isBlock]} continue
-  foreach pin {A_CLK B_CLK} {
-    set iterm [$memory findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    puts [format "cts: %s/%s clock at %.3f ns" [$memory getName] $pin [clock_arrival "[$memory getName]/$pin"]]
-  }
-}
+report_memory_clock_leads cts
 report_clock_latency
 report_clock_skew
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin

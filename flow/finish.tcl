@@ -12,6 +12,7 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage final
 report_clock_skew
 report_clock_latency
+report_memory_clock_leads final
 
 # supply grid, fed over the TopMetal1 straps
 foreach net {VDD VSS} {

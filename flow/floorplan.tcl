@@ -183,7 +183,8 @@ proc branch_ports {branch} {
   }
   return $names
 }
-set inset 2.0
+# clear of the keep-outs, where rows begin at the west edge for the buffers
+set inset [expr {$macro_halo + 2.0}]
 set channel_a_y0 [expr {[dict get $row_y 1] + $bank_height + $inset}]
 set channel_a_y1 [expr {[dict get $row_y 0] - $inset}]
 set channel_a_middle [expr {($channel_a_y0 + $channel_a_y1) / 2}]

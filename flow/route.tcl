@@ -14,16 +14,18 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # repair on the routes
+# the limits are Liberty's, the memories' pins included; the margins cover
+# the slow corner's wire capacitance, 12% over the extraction here
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route_repair
 
-# antennas
-repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+# antennas on the last global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 
 # detailed route
@@ -33,12 +35,31 @@ detailed_route -output_drc $results_dir/4_route_drc.rpt -bottom_routing_layer $b
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage detailed_route
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
 detailed_route -output_drc $results_dir/4_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-check_antennas -report_file $results_dir/4_antenna.rpt
+
+# antennas on the detailed routes, until the check is clean
+set antenna_nets [check_antennas]
+for {set round 0} {$antenna_nets > 0 && $round < $antenna_rounds} {incr round} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -output_drc $results_dir/4_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  set antenna_nets [check_antennas]
+}
+set antenna_nets [check_antennas -report_file $results_dir/4_antenna.rpt]
+set router_violations [detailed_route_num_drvs]
+
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage route
-
+report_memory_clock_leads route
 write_db $results_dir/4_route.odb
+
+puts "route: $router_violations router violations, $antenna_nets nets over the antenna ratio"
+if {$router_violations > 0 || $antenna_nets > 0} {
+  error "route: the routes are not clean, see $results_dir/4_route_drc.rpt and $results_dir/4_antenna.rpt"
+}
