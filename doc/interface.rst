@@ -44,20 +44,20 @@ Carrier column
 ``in_data`` holds 52 bits for each branch b at bits 52b to 52b+51, then six
 common bits.
 
-=============== ============ ==============================================
-bits            field        format
-=============== ============ ==============================================
-52b+9 .. 52b    Y I          10-bit signed
-52b+19 .. 52b+10 Y Q         10-bit signed
-52b+27 .. 52b+20 H I         8-bit signed
-52b+35 .. 52b+28 H Q         8-bit signed
-52b+43 .. 52b+36 D I         8-bit signed
-52b+51 .. 52b+44 D Q         8-bit signed
-208             sym_start    first column of a symbol
-210 .. 209      kind         0 data, 1 known pilot, 2 auxiliary (TMCC, AC), 3 null
-211             pilot_value  pilot bit (0 gives +85, 1 gives -85)
-213 .. 212      modulation   0 QPSK, 1 16QAM, 2 64QAM, 3 reserved (64QAM)
-=============== ============ ==============================================
+================== ============ ======================================================
+bits               field        format
+================== ============ ======================================================
+52b+9 .. 52b       Y I          10-bit signed
+52b+19 .. 52b+10   Y Q          10-bit signed
+52b+27 .. 52b+20   H I          8-bit signed
+52b+35 .. 52b+28   H Q          8-bit signed
+52b+43 .. 52b+36   D I          8-bit signed
+52b+51 .. 52b+44   D Q          8-bit signed
+208                sym_start    first column of a symbol
+210 .. 209         kind         0 data, 1 known pilot, 2 auxiliary (TMCC, AC), 3 null
+211                pilot_value  pilot bit (0 gives +85, 1 gives -85)
+213 .. 212         modulation   0 QPSK, 1 16QAM, 2 64QAM, 3 reserved (64QAM)
+================== ============ ======================================================
 
 Output word
 -----------
@@ -90,24 +90,22 @@ takes effect at the end of its data phase, so a read in the next transfer
 returns the written value. Addresses outside the map read 0 and ignore
 writes.
 
-======= ============== ===== ======= ==============================================
-offset  register       type  reset   fields
-======= ============== ===== ======= ==============================================
-0x000   ID             RO    0x1C1C0100 block identifier
-0x004   CTRL           RW    0       [0] ENABLE
-0x008   STATUS         mixed 0       [0] BUSY (RO), [1] CORE_RESET (RO),
-                                     [8] DROP (W1C), [9] EARLY (W1C)
-0x00C   SEG_LEN        RW    432     [8:0], written values clamped to 16 .. 511
-0x010   SEG_LAST_LEN   RW    433     [9:0], written values clamped to 16 .. 512
-0x014   SEG_COUNT      RW    13      [3:0], written values clamped to 1 .. 15
-0x018   DROP_COUNT     RO    0       [15:0] dropped columns, saturating
-0x01C   EARLY_COUNT    RO    0       [15:0] abandoned symbols, saturating
-0x020   SYMBOL_COUNT   RO    0       [15:0] symbols whose last word was taken, wrapping
-0x024   DECISION_GATE  RO    0       reserved for the decision gate; reads 0
-======= ============== ===== ======= ==============================================
+======= ============== ====== =========== ======================================================================
+offset  register       type   reset       fields
+======= ============== ====== =========== ======================================================================
+0x000   ID             RO     0x1C1C0100  block identifier
+0x004   CTRL           RW     0           [0] ENABLE
+0x008   STATUS         mixed  0           [0] BUSY (RO), [1] CORE_RESET (RO), [8] DROP (W1C), [9] EARLY (W1C)
+0x00C   SEG_LEN        RW     432         [8:0], written values clamped to 16 .. 511
+0x010   SEG_LAST_LEN   RW     433         [9:0], written values clamped to 16 .. 512
+0x014   SEG_COUNT      RW     13          [3:0], written values clamped to 1 .. 15
+0x018   DROP_COUNT     RO     0           [15:0] dropped columns, saturating
+0x01C   EARLY_COUNT    RO     0           [15:0] abandoned symbols, saturating
+0x020   SYMBOL_COUNT   RO     0           [15:0] symbols whose last word was taken, wrapping
+0x024   DECISION_GATE  RO     0           reserved for the decision gate; reads 0
+======= ============== ====== =========== ======================================================================
 
-Clamping applies to the whole 32-bit written value, so writing 1040 to
-SEG_LEN stores 511. SEG_LEN, SEG_LAST_LEN and SEG_COUNT can be written only
+SEG_LEN, SEG_LAST_LEN and SEG_COUNT can be written only
 while ENABLE is 0;
 a write while ENABLE is 1 is ignored. A write of CTRL that clears ENABLE
 and a write of a configuration register in the next transfer both take

@@ -204,4 +204,8 @@ detailed_placement
 check_placement
 
 report_stage cts
+
+# supplies of the cells added since the floorplan
+global_connect
+
 write_db $results_dir/3_cts.odb

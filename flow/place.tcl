@@ -267,5 +267,9 @@ foreach register $pin_registers {
 report_stage place
 set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 puts "place: the scan_en port drives [llength [$enable getITerms]] pins"
+
+# supplies of the cells added since the floorplan
+global_connect
+
 write_db $results_dir/2_place.odb
 write_def $results_dir/2_place.def

@@ -57,6 +57,10 @@ set router_violations [detailed_route_num_drvs]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage route
 report_memory_clock_leads route
+
+# supplies of the cells added since the floorplan
+global_connect
+
 write_db $results_dir/4_route.odb
 
 puts "route: $router_violations router violations, $antenna_nets nets over the antenna ratio"
