@@ -77,6 +77,9 @@ set scan_row_height 60.0
 # first stages of the synchronizers, which may not end a chain
 set sync_first_stage {\.stage\[0\]}
 
+# clock tree
+set clock_fanout_limit 8
+
 # placement
 set place_density 0.60
 set pin_register_rows 8

@@ -108,6 +108,13 @@ foreach memory [$block getInsts] {
   }
 }
 
+# room on a clock net
+# the kit's fanout limit of 8 binds clock buffers too, so a gate or a memory
+# tap moves only onto a tree net that has a free load
+proc clock_net_room {net} {
+  expr {[llength [$net getITerms]] - 1 < $::clock_fanout_limit}
+}
+
 # gates early, their registers late
 set delay 0
 foreach gate_net [lsort -unique [lmap item $memory_pins {lindex $item 3}]] {
@@ -128,6 +135,7 @@ foreach gate_net [lsort -unique [lmap item $memory_pins {lindex $item 3}]] {
   set clock_arrival_now [clock_arrival "[$gate getName]/CLK"]
   set upstream ""
   foreach item [lrange [tree_nets [$gate findITerm CLK]] 1 end] {
+    if {![clock_net_room [lindex $item 0]]} continue
     set upstream [lindex $item 0]
     if {[lindex $item 1] <= $clock_arrival_now - $need} break
   }
@@ -165,6 +173,7 @@ foreach item $memory_pins {
   set chosen ""
   set best ""
   foreach net_item [lrange [tree_nets $clock_iterm] 1 end] {
+    if {![clock_net_room [lindex $net_item 0]]} continue
     set estimate [tap_estimate $net_item $x $y]
     if {$estimate <= $target && ($chosen eq "" || $estimate > [lindex $chosen 1])} {
       set chosen [list [lindex $net_item 0] $estimate {*}[lrange $net_item 2 3]]

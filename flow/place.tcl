@@ -88,14 +88,14 @@ proc share_memory_ties {} {
         }
         set name "memory_tie_$made"
         set new_tie [odb::dbInst_create $block [$tie getMaster] $name]
-        set new_net [odb::dbNet_create $block $name]
+        set new_net [odb::dbNet_create $block "${name}_net"]
         [$new_tie getFirstOutput] connect $new_net
         foreach load [lrange $loads 0 [expr {$size - 1}]] {
           set iterm [lindex $load 1]
           $iterm disconnect
           $iterm connect $new_net
         }
-        set_dont_touch [get_nets $name]
+        set_dont_touch [get_nets "${name}_net"]
         set loads [lrange $loads $size end]
         incr made
         incr pins $size
