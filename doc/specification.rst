@@ -361,3 +361,48 @@ fabric, a holding and a working copy of 9 in the core) join the always-on
 tree beside the configuration copies. For that, the clock tree leaves that
 drive the configuration copies hold at most 6 sinks, with at least 10 such
 leaves on ``core_clk`` and 5 on ``fabric_clk``.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist. The floorplan stage sums
+the cell area of the netlist (827,161 um2 for commit 09440ab), adds the
+growth of the scan swap (121,376 um2) and 18% for the clock tree and repair,
+adds the macros (1,537,222 um2) and divides by the utilization of 52%. At
+1.4 tall to 1 wide this gives a core of 1,910.4 x 2,676.2 um (5.11 mm2)
+inside a die of 1,920.0 x 2,691.4 um. The width is never less than two
+banks and a gap of 140 um.
+
+================== ============================================================
+band, north to     contents
+south
+================== ============================================================
+north edge         branch 0 banks, orientation R0, pins facing south
+channel A, 200 um  read and pin registers of the branch 0 and 1 banks, input
+                   capture of branches 0 and 1, their ``in_data`` pins on the
+                   west edge
+row 2              branch 1 banks, orientation MX, pins facing north
+central band,      regeneration and transport registers of branches 0 and 1 at
+1,511 um           its north side and of branches 2 and 3 at its south side;
+                   combiner, slicer and the decision memories west of the
+                   centre; sequencer; the output memories flush with the east
+                   edge, with the output unit and the registers beside them;
+                   common input pins and ``core_clk`` on the west edge
+row 3              branch 2 banks, orientation R0, pins facing south
+channel B, 200 um  registers of the branch 2 and 3 banks and their input
+                   capture
+south edge         branch 3 banks, orientation MX, pins facing north
+================== ============================================================
+
+The gap between the two banks of a row is 341 um at this outline and
+carries the registered operands and the sequencer's controls. Every product
+is formed in the central band. Each register on an SRAM signal pin is placed
+in the first rows in front of that pin and fixed through repair, which
+leaves its wire at a few microns. The channels were first 70 um: the wires
+that turn from a channel into the gap left 586 router violations, and
+global routing failed outright at 100 um, so the channels are 200 um.
+
+The supply grid has Metal1 rails, straps on Metal5 and TopMetal1 at a pitch
+of 75.6 um, and a Metal5 grid over each SRAM that crosses its Metal4 supply
+pins. The TopMetal1 straps are the block's supply pins for the chip's
+TopMetal2. Signals use Metal1 to Metal5.
