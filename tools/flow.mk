@@ -16,7 +16,7 @@ LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL := $(call design,["files"])
 BENCH := $(call design,["bench"]["files"])
-BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_ARGUMENTS := $(call design,["bench"]["plusargs"])
 SDC := constraints/bazarduzu_icic.sdc constraints/bazarduzu_icic_shift.sdc
 

@@ -1,0 +1,42 @@
+# own checks beside the sign-off
+OWN_DIR := build/own
+OWN_THREADS := 4
+OWN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+OWN_SRAM := $(KIT)/sg13g2_sram
+OWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# parasitics of the layout under check, as a whole sign-off run leaves them
+OWN_PARASITICS ?= build/signoff/bazarduzu_icic/parasitics
+
+# views as the layout flow reads them
+OWN_LEF := $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef $(OWN_MACROS:%=$(OWN_SRAM)/lef/%.lef)
+own_libs = $(OWN_PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(OWN_MACROS:%=$(OWN_SRAM)/lib/%_$(2).lib)
+
+# simulation
+# poppy runs the kit's cell models with -nospecify. The kit's model of the
+# clock gate passed the idle and workload runs on the final netlist, so no
+# model of its own replaces it.
+own_sim = $(SIM) {files} --top {top} --seed 1 --threads $(OWN_THREADS) -nospecify -DFUNCTIONAL --cache $(OWN_DIR)/$(1)/cache {plusargs}
+# poppy ends a run at -timeout with exit 1 and writes the window's SAIF,
+# which the script checks for its length instead
+OWN_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {start_ps} -timeout {end_ps}
+
+# checks
+# they judge the layout as it stands and never rebuild it, since the
+# parasitics come from a sign-off run of that same layout
+.PHONY: own_scan own_reset own_power
+
+own_scan:
+	python3 scripts/scan_shift.py --netlist $(PNR_DIR)/5_final.v --liberty $(LIBERTY) --models $(SIM_MODELS) \
+	  --simulator '$(call own_sim,scan)' --out $(OWN_DIR)/scan
+
+own_reset:
+	python3 scripts/reset_unknowns.py --rtl $(RTL) --models $(SIM_MODELS) \
+	  --simulator '$(call own_sim,reset)' --out $(OWN_DIR)/reset
+
+own_power:
+	python3 scripts/standard_cell_power.py --netlist $(PNR_DIR)/5_final.v --bench $(BENCH) --top $(BENCH_TOP) \
+	  --models $(SIM_MODELS) --simulator '$(call own_sim,power)' --activity '$(OWN_ACTIVITY)' \
+	  --def $(PNR_DIR)/5_final.def --lef $(OWN_LEF) --lib $(call own_libs,typ_1p20V_25C,typ_1p20V_25C) \
+	  --spef $(OWN_PARASITICS)/typ_1p20V_25C.spef --sdc constraints/bazarduzu_icic.sdc \
+	  --openroad 'openroad -no_init -no_splash -exit -threads $(OWN_THREADS)' --out $(OWN_DIR)/power
