@@ -52,6 +52,7 @@ $(2)/eqcheck.pass: $(2)/inputs.sha256
 endef
 
 # the synthesized netlist
+EQ_PASS := $(EQ_DIR)/eqcheck.pass
 $(eval $(call equivalence,$(SYNTH_NETLIST),$(EQ_DIR)))
 
 # layout stages
@@ -88,6 +89,7 @@ $(EQ_PLACE_NETLIST): $(PNR_DIR)/place.done
 	printf 'read_db %s\nwrite_verilog %s\n' $(PNR_DIR)/2_place.odb $@ > $(@D)/write_netlist.tcl
 	$(PNR) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl
 
+EQ_PLACE_PASS := $(EQ_PLACE_DIR)/eqcheck.pass
 $(eval $(call equivalence,$(EQ_PLACE_NETLIST),$(EQ_PLACE_DIR)))
 
 # checks of the placed layout in each mode
