@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all signoff own_utilization own_clock synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -14,11 +14,12 @@ $(1): FORCE | $(4)
 endef
 
 include tools/flow.mk
+include tools/signoff.mk
 
 all: synth equivalence gds
 
 synth: $(SYNTH_NETLIST)
-equivalence: $(EQ_DIR)/eqcheck.pass
+equivalence: $(EQ_PASS)
 sim: $(SIM_DIR)/sim.pass
 
 floorplan: $(PNR_DIR)/floorplan.done
@@ -29,4 +30,25 @@ finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
 
 place-check: $(PNR_DIR)/check_place.done
-equivalence-place: $(EQ_PLACE_DIR)/eqcheck.pass
+equivalence-place: $(EQ_PLACE_PASS)
+
+# own checks of the layout
+own_utilization:
+	python3 scripts/placed_utilization.py --def $(PNR_DIR)/2_place.def --lef $(OWN_LEF)
+
+own_clock:
+	python3 scripts/clock_skew.py --def $(PNR_DIR)/5_final.def --netlist $(PNR_DIR)/5_final.v --lef $(OWN_LEF) \
+	  --corner slow $(OWN_PARASITICS)/slow_1p08V_125C.spef '$(call own_libs,slow_1p08V_125C,slow_1p08V_125C)' \
+	  --corner typical $(OWN_PARASITICS)/typ_1p20V_25C.spef '$(call own_libs,typ_1p20V_25C,typ_1p20V_25C)' \
+	  --corner fast $(OWN_PARASITICS)/fast_1p32V_m40C.spef '$(call own_libs,fast_1p32V_m40C,fast_1p32V_m55C)' \
+	  --sdc constraints/bazarduzu_icic.sdc --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/clock
+
+# sign-off of the layout, then the own checks on its parasitics
+# the own checks all run, so that every miss is printed, and the target
+# fails if any of them failed
+SIGNOFF_DIR := build/signoff/bazarduzu_icic
+signoff: all
+	signoff run signoff/bazarduzu_icic.toml -j $(THREADS) --out $(SIGNOFF_DIR)
+	failed=0; for check in own_scan own_reset own_utilization own_power own_clock; do \
+	  $(MAKE) --no-print-directory $$check OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
+	done; exit $$failed

@@ -342,6 +342,21 @@ sequencer, the handshakes, the synchronizers and the configuration copies
 sit on the always-on tree. Every gate is ``sg13g2_slgcp_1`` with its test
 enable driven by ``scan_en``.
 
+Clock tree and idle power
+-------------------------
+
+Each clock has its own tree, with at most 8 loads on every buffer (the kit's
+fanout limit). The root gates sit beside the clock root, so that a closed
+gate stops the whole tree below it. The clock pin of every SRAM is tapped
+about 0.8 ns ahead of the mean arrival at the registers that drive its
+inputs, which meets the SRAM's input hold of about 0.85 ns at the slow
+corner without delay cells and adds to the read margin.
+
+Standard-cell power while the block waits between symbols, clock tree
+included, is at most 15% of the standard-cell power at full load. It is
+measured on the final netlist with parasitics, over the idle window of the
+testbench's idle run and the busy window of its workload run.
+
 Test
 ----
 

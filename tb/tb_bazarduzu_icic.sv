@@ -935,13 +935,17 @@ module tb_bazarduzu_icic;
   task automatic test_workload();
     int worst;
     int cycles;
+    real busy_start;
+    real busy_end;
     load_case(case_name);
     power_on();
+    busy_start = $realtime;
     fork
       stream_case();
       if (!last_symbol_open)
         poll_symbol_end(symbol_total - 1, completed_total - 1);
     join
+    busy_end = take_time_last;
     settle_and_check_quiet(500);
     check_case_counts(ALL_BITS);
     worst = 0;
@@ -958,6 +962,8 @@ module tb_bazarduzu_icic;
     $display("FIGURE symbol_cycles %0d", worst);
     if (worst > SYMBOL_CYCLE_LIMIT)
       fail($sformatf("symbol takes %0d core cycles, above the limit of %0d", worst, SYMBOL_CYCLE_LIMIT));
+    $display("FIGURE busy_start_ns %0d", $rtoi(busy_start));
+    $display("FIGURE busy_end_ns %0d", $rtoi(busy_end));
   endtask
 
   task automatic test_idle();
