@@ -202,6 +202,27 @@ detailed_placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# clock buffers left without loads
+# moving the gates and the memory taps can empty a leaf, whose buffer would
+# still switch with the clock; each is removed, then its driver looked at again
+set unloaded 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+    set removed 1
+  }
+}
+puts "cts: $unloaded clock buffers without loads removed"
+
 # timing against the built tree
 read_constraints 1
 estimate_parasitics -placement
