@@ -80,6 +80,17 @@ $(PNR_DIR)/$(1).done: $(PNR_DIR)/$(1).sha256
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
+# hand-off views, one corner a session
+HANDOFF_CORNERS := slow fast
+$(eval $(call content_stamp,$(PNR_DIR)/handoff.sha256,flow/handoff.tcl $(PNR_SHARED) $(SDC) $(PNR_DIR)/finish.done,$(PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(PNR_DIR)/finish.done))
+
+$(PNR_DIR)/handoff.done: $(PNR_DIR)/handoff.sha256
+	rm -f $@
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(PNR) -log $(PNR_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(PNR_DIR)/handoff.sha256 $@
+
 # the placed netlist, with its scan chains
 EQ_PLACE_DIR := $(EQ_DIR)/place
 EQ_PLACE_NETLIST := $(EQ_PLACE_DIR)/netlist/bazarduzu_icic.v
