@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all signoff own_utilization own_clock synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all handoff signoff own_utilization own_clock synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -16,7 +16,7 @@ endef
 include tools/flow.mk
 include tools/signoff.mk
 
-all: synth equivalence gds
+all: synth equivalence gds handoff
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -28,6 +28,7 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
+handoff: $(PNR_DIR)/handoff.done
 
 place-check: $(PNR_DIR)/check_place.done
 equivalence-place: $(EQ_PLACE_PASS)
