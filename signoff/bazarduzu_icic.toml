@@ -1,4 +1,4 @@
-include = "signoff/bazarduzu_icic.limits.toml"
+include = ["signoff/bazarduzu_icic.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,88 @@
+Integration notes
+=================
+
+Bazarduzu-ICIC is delivered as a hard block with its GDS, abstract LEF,
+Liberty timing views at the slow and fast corners, SPEF, netlist and
+constraints. ``make handoff`` writes them into ``build/pnr/handoff``. This
+page gives what the chip needs beyond the ports and registers of the
+interface description.
+
+Views
+-----
+
+===================================== ============================================
+file                                  contents
+===================================== ============================================
+``bazarduzu_icic.gds``                layout with the kit's cell and SRAM views
+``bazarduzu_icic.lef``                abstract, every used layer blocked over the
+                                      die, pins on their edges
+``bazarduzu_icic_slow.lib``           timing view at 1.08 V, 125 C
+``bazarduzu_icic_fast.lib``           timing view at 1.32 V, -40 C
+``bazarduzu_icic_slow.spef``,         parasitics; the kit's extraction rules are
+``bazarduzu_icic_fast.spef``          nominal, so both files hold the same values
+``bazarduzu_icic.v``                  netlist without fill cells
+``bazarduzu_icic.sdc``,               constraints of the functional and scan
+``bazarduzu_icic_shift.sdc``          shift modes
+===================================== ============================================
+
+Each timing view is written in a session with its corner alone, so that the
+fast view carries the fast clock-to-output.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (117 MHz) enters on the west edge in the central band, and
+``fabric_clk`` (50 MHz) on the east edge. They are asynchronous to each
+other. In scan shift both run at 20 MHz. The block's port budgets count from
+the mean clock arrival at its registers, which the chip's clock tree must
+balance against its own: the mean insertion delay at the slow corner is
+about 1.8 ns for ``core_clk`` and 0.55 ns for ``fabric_clk``.
+
+``core_rst_n`` may be asserted at any time and is released through the
+block's own synchronizer. ``ahb_hresetn`` must be released synchronously to
+``fabric_clk``, as AHB requires. Each must stay low for at least 80 ns.
+
+Port budgets
+------------
+
+================================ ============= ============= ================
+ports                            input delay   output delay  clock
+================================ ============= ============= ================
+``in_*``, ``out_*``              3.4 ns        4.3 ns        core_clk
+``ahb_*``                        9.0 ns        9.0 ns        fabric_clk
+``scan_*``, ``test_mode``        20% of the    20% of the    the chain's
+                                 period        period        clock
+================================ ============= ============= ================
+
+Every input is assumed driven by ``sg13g2_buf_2`` (the clocks by
+``sg13g2_buf_8``) and every output loaded with 20 fF. Hold budgets are 0.
+
+Supplies
+--------
+
+VDD and VSS are block pins on TopMetal1: upright straps of 2.2 um at a pitch
+of 75.6 um over the whole height, the two nets alternating. The chip's
+TopMetal2 is expected to carry horizontal VDD and VSS straps, a pair every
+150 um, each VDD strap 75 um above the die's bottom edge plus a whole number
+of pitches and each VSS strap half a pitch above it, with a via stack at
+every crossing of the same net. The sign-off's static drop is computed with
+these crossings as the feed points (``signoff/power_sources.toml``, written
+by ``scripts/power_sources.py``). The block takes the whole budget of 3% per
+rail for itself, so a chip grid that adds its own drop must leave the block
+a share of it.
+
+Test
+----
+
+Scan has 8 chains. Chains 0 to 5 hold 1,177 flops each and chain 6 1,172,
+all on ``core_clk``; chain 7 holds 128 flops on ``fabric_clk``. A chain's
+input is ``scan_in[i]`` and its output ``scan_out[i]``. In shift mode
+``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses the reset
+synchronizers and deselects the SRAMs; the SRAMs have no BIST connection.
+
+Power
+-----
+
+On the workload of the testbench the sign-off measures about 117 mW at the
+typical corner, SRAMs included. Standard-cell power is 85.3 mW at full load
+and 2.9 mW while the block waits between symbols.
