@@ -17,6 +17,10 @@ route_q1            132ca46  2c79bb8    final      -0.05    -0.05    +0.13    21
 signoff_run1        132ca46  2c79bb8    sign-off   -0.224            +0.099              729 + 162  5,068,000 core
 route_fix           132ca46  8ff3f69    final      +0.78             +0.13    0          0          (61,129 cells)
 route_main          09440ab  8ff3f69    final      +0.94    0.00     +0.13    0          0          2,575,594 (59,156 placed)
+signoff_run2        09440ab  8ff3f69    sign-off   stopped: tie net names and a clock fanout of 9
+signoff_run4        09440ab  68a6f36    sign-off   +0.943            +0.112   0          0          SIGNOFF PASS
+signoff_ir          09440ab  f49d3b9    ir only    drop 0.16% VDD, 0.09% VSS at the chip strap crossings
+signoff_run5        09440ab  5ff0c75    sign-off   +0.566            +0.113   0          0          SIGNOFF PASS
 =================== ======== ========== ========== ======== ======== ======== ========== ========== ===================
 
 Records:
@@ -25,3 +29,5 @@ Records:
 * First cut of the decision loop, placed
 * Output traces of the first cut and the regrouped loop
 * First whole sign-off on a routed layout
+* Whole sign-off passes on the routed base
+* RTL freeze

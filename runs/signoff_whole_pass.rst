@@ -36,3 +36,18 @@ The static drop in this run fed the rails over whole pin shapes. A run of
 The layout still held 15 clock buffers without loads, which the gate and
 tap moves had left; the flow of commit 5ff0c75 removes them, and the next
 whole run (``signoff_run5``) judges that layout.
+
+``signoff_run5`` judged the layout that the committed flow builds (commit
+5ff0c75, the same RTL), with the static drop fed at the chip strap
+crossings, and passed again:
+
+.. code-block:: none
+
+   figures: synth_cells=51240 core_area_um2=5.1127e+06 cell_area_um2=1.0345e+06
+     power_mw=117.18 period_ns=8.547 setup_slack_ns=0.56626 hold_slack_ns=0.11299
+   SIGNOFF PASS bazarduzu_icic: 29 passed; not applicable: frozen, rebuilt,
+     levels, faults, record
+
+Setup slack fell from +0.943 to +0.566 ns with the removal of the unloaded
+clock buffers, which moved the repair's choices; it is the figure recorded
+in runs/signoff.csv.
