@@ -5,23 +5,149 @@ Every run that decided something. Slack is the flow's own figure unless the
 run is a sign-off run; hold before the clock tree is on ideal clocks and is
 not a result. Area is the design area of standard cells and macros.
 
-=================== ======== ========== ========== ======== ======== ======== ========== ========== ===================
-run                 RTL      flow       stage      WNS ns   TNS ns   hold ns  overflow   DRC        area um2
-=================== ======== ========== ========== ======== ======== ======== ========== ========== ===================
-trial_q1            d31b735  none       synthesis  met                                              2,252,835 (44,673 cells)
-trial_q2            d31b735  none       synthesis  met                                              2,504,553 (65,414 cells)
-trial_q3            d31b735  none       synthesis  met                                              2,723,950 (83,848 cells)
-place_first_cut     e83943c  2c79bb8    placement  -4.781   -506.98                                 2,762,873 (82,290 cells)
-place_q1            132ca46  2c79bb8    placement  +0.69    0.00                                    2,531,376 (59,660 cells)
-route_q1            132ca46  2c79bb8    final      -0.05    -0.05    +0.13    21 edges   586        2,578,234
-signoff_run1        132ca46  2c79bb8    sign-off   -0.224            +0.099              729 + 162  5,068,000 core
-route_fix           132ca46  8ff3f69    final      +0.78             +0.13    0          0          (61,129 cells)
-route_main          09440ab  8ff3f69    final      +0.94    0.00     +0.13    0          0          2,575,594 (59,156 placed)
-signoff_run2        09440ab  8ff3f69    sign-off   stopped: tie net names and a clock fanout of 9
-signoff_run4        09440ab  68a6f36    sign-off   +0.943            +0.112   0          0          SIGNOFF PASS
-signoff_ir          09440ab  f49d3b9    ir only    drop 0.16% VDD, 0.09% VSS at the chip strap crossings
-signoff_run5        09440ab  5ff0c75    sign-off   +0.566            +0.113   0          0          SIGNOFF PASS
-=================== ======== ========== ========== ======== ======== ======== ========== ========== ===================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - flow
+     - stage
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area um2 or verdict
+   * - trial_q1
+     - d31b735
+     - none
+     - synthesis
+     - met
+     -  
+     -  
+     -  
+     -  
+     - 2,252,835 (44,673 cells)
+   * - trial_q2
+     - d31b735
+     - none
+     - synthesis
+     - met
+     -  
+     -  
+     -  
+     -  
+     - 2,504,553 (65,414 cells)
+   * - trial_q3
+     - d31b735
+     - none
+     - synthesis
+     - met
+     -  
+     -  
+     -  
+     -  
+     - 2,723,950 (83,848 cells)
+   * - place_first_cut
+     - e83943c
+     - 2c79bb8
+     - placement
+     - -4.781
+     - -506.98
+     -  
+     -  
+     -  
+     - 2,762,873 (82,290 cells)
+   * - place_q1
+     - 132ca46
+     - 2c79bb8
+     - placement
+     - +0.69
+     - 0.00
+     -  
+     -  
+     -  
+     - 2,531,376 (59,660 cells)
+   * - route_q1
+     - 132ca46
+     - 2c79bb8
+     - final
+     - -0.05
+     - -0.05
+     - +0.13
+     - 21 edges
+     - 586
+     - 2,578,234
+   * - signoff_run1
+     - 132ca46
+     - 2c79bb8
+     - sign-off
+     - -0.224
+     -  
+     - +0.099
+     -  
+     - 729 + 162
+     - 5,068,000 core
+   * - route_fix
+     - 132ca46
+     - 8ff3f69
+     - final
+     - +0.78
+     -  
+     - +0.13
+     - 0
+     - 0
+     - (61,129 cells)
+   * - route_main
+     - 09440ab
+     - 8ff3f69
+     - final
+     - +0.94
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 2,575,594 (59,156 placed)
+   * - signoff_run2
+     - 09440ab
+     - 8ff3f69
+     - sign-off
+     - stopped: tie net n ames and a clock fan out of 9
+     -  
+     -  
+     -  
+     -  
+     -  
+   * - signoff_run4
+     - 09440ab
+     - 68a6f36
+     - sign-off
+     - +0.943
+     -  
+     - +0.112
+     - 0
+     - 0
+     - SIGNOFF PASS
+   * - signoff_ir
+     - 09440ab
+     - f49d3b9
+     - ir only
+     - drop 0.16 % VDD, 0. 09% VSS a t the chip strap cross ings
+     -  
+     -  
+     -  
+     -  
+     -  
+   * - signoff_run5
+     - 09440ab
+     - 5ff0c75
+     - sign-off
+     - +0.566
+     -  
+     - +0.113
+     - 0
+     - 0
+     - SIGNOFF PASS
 
 Records:
 
