@@ -112,7 +112,7 @@ not a result. Area is the design area of standard cells and macros.
      - 09440ab
      - 8ff3f69
      - sign-off
-     - stopped: tie net n ames and a clock fan out of 9
+     - stopped: tie net names, and a clock fanout of 9
      -  
      -  
      -  
@@ -132,7 +132,7 @@ not a result. Area is the design area of standard cells and macros.
      - 09440ab
      - f49d3b9
      - ir only
-     - drop 0.16 % VDD, 0. 09% VSS a t the chip strap cross ings
+     - drop 0.16% VDD, 0.09% VSS at the chip strap crossings
      -  
      -  
      -  
@@ -157,3 +157,4 @@ Records:
 * First whole sign-off on a routed layout
 * Whole sign-off passes on the routed base
 * RTL freeze
+* Own checks on the signed-off base
