@@ -15,8 +15,9 @@ endef
 
 include tools/flow.mk
 include tools/signoff.mk
+include tools/eco.mk
 
-all: synth equivalence gds handoff
+all: synth equivalence gds handoff eco
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -50,6 +51,7 @@ own_clock:
 SIGNOFF_DIR := build/signoff/bazarduzu_icic
 signoff: all
 	signoff run signoff/bazarduzu_icic.toml -j $(THREADS) --out $(SIGNOFF_DIR)
+	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)_eco
 	failed=0; for check in own_scan own_reset own_utilization own_power own_clock; do \
 	  $(MAKE) --no-print-directory $$check OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
 	done; exit $$failed

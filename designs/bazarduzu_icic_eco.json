@@ -1,0 +1,92 @@
+{
+  "top": "bazarduzu_icic",
+  "files": [
+    "build/eco/src/rtl/sram_sp_512x64.v",
+    "build/eco/src/rtl/sram_tp_512x16.v",
+    "build/eco/src/rtl/sram_sp_512x32.v",
+    "build/eco/src/rtl/icic_clock_gate.v",
+    "build/eco/src/rtl/icic_sync.v",
+    "build/eco/src/rtl/icic_reset_sync.v",
+    "build/eco/src/rtl/icic_regen.v",
+    "build/eco/src/rtl/icic_branch.v",
+    "build/eco/src/rtl/icic_combine.v",
+    "build/eco/src/rtl/icic_slicer.v",
+    "build/eco/src/rtl/icic_sequencer.v",
+    "build/eco/src/rtl/icic_output.v",
+    "build/eco/src/rtl/icic_regs.v",
+    "build/eco/src/rtl/bazarduzu_icic.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.547,
+      "target_ns": 8.547
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_bazarduzu_icic",
+    "files": [
+      "build/eco/src/tb/tb_bazarduzu_icic.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases",
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle +case=gate +cases=build/eco/src/tests/cases",
+      "+test=bubbles +seed=1",
+      "+test=registers",
+      "+test=sync",
+      "+test=config",
+      "+test=extremes",
+      "+test=reset_core +seed=3",
+      "+test=reset_fabric +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=bubbles +case=sync +seed=2",
+      "+test=bubbles +case=config +seed=3"
+    ]
+  },
+  "spec": "build/eco/src/doc/specification.rst",
+  "model": "build/eco/src/model/icic_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "build/eco/src/constraints/bazarduzu_icic.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
