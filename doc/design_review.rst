@@ -78,7 +78,9 @@ Rows R18 to R22 come from a second reading of the plan.
      - serious
      - Configuration copies, and the flops that the decision gate will add,
        sit on the always-on tree.
-     - decision-gate revision run (not built yet)
+     - ECO bench run with a threshold written while idle (case gate of the
+       patched generator); the new copies are sinks of always-on leaves
+       (ECO record in the run records)
    * - R8
      - The branch products did not fit through the 140 um gap between the
        banks of a row (420 signals against about 350 tracks at Q = 2).
@@ -133,7 +135,8 @@ Rows R18 to R22 come from a second reading of the plan.
      - minor
      - The weak-carrier flag joins the registered table select that already
        forces S = 0.
-     - decision-gate revision run (not built yet)
+     - ECO layout: 217 instances added, none moved (frozen check of the
+       ECO sign-off)
    * - R16
      - A 150 um bound between the loop and the decision memory pins cannot
        hold, since the pins spread over 400 um.
@@ -179,7 +182,9 @@ Rows R18 to R22 come from a second reading of the plan.
      - serious
      - The leaves that drive the configuration copies hold at most 6 sinks,
        with at least 10 such leaves on ``core_clk`` and 5 on ``fabric_clk``.
-     - clock tree report of the base layout (not built yet)
+     - not built as a rule of the tree: the ECO's 33 flops found free
+       places on existing always-on leaves of the frozen tree, and the
+       ECO sign-off's clocks and electrical checks passed
    * - R22
      - With the receivers reset by the sender's reset, a reset that fell
        just before a receiving edge could reach the event flop one cycle

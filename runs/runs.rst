@@ -158,3 +158,4 @@ Records:
 * Whole sign-off passes on the routed base
 * RTL freeze
 * Own checks on the signed-off base
+* Decision-gate ECO

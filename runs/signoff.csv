@@ -21,3 +21,12 @@ bazarduzu_icic,setup_slack_ns,0.566261
 bazarduzu_icic,synth_cells,51240
 bazarduzu_icic,timed_endpoints,50928
 bazarduzu_icic,wire_length_um,4.35526e+06
+bazarduzu_icic_eco,cell_area_um2,1.03831e+06
+bazarduzu_icic_eco,core_area_um2,5.11269e+06
+bazarduzu_icic_eco,die_area_um2,5.16741e+06
+bazarduzu_icic_eco,hold_slack_ns,0.092253
+bazarduzu_icic_eco,period_ns,8.547
+bazarduzu_icic_eco,power_mw,117.344
+bazarduzu_icic_eco,setup_slack_ns,0.559254
+bazarduzu_icic_eco,synth_cells,51427
+bazarduzu_icic_eco,wire_length_um,4.3851e+06

@@ -1,0 +1,37 @@
+Decision-gate ECO
+=================
+
+The change: a data or auxiliary carrier whose W is below THRESHOLD x 256
+feeds back zero in every pass while the gate is enabled; DECISION_GATE
+(0x024) holds THRESHOLD [7:0] and ENABLE [8]. It is built as a patch of the
+frozen RTL (``eco/decision_gate.patch``, also the model, bench, a new case
+and the constraints) and a layout script on the routed base of
+``signoff_run5`` (``eco/eco.tcl``). ``make eco`` applies the patch to a copy,
+synthesizes it, copies the changed cones into the base, routes the touched
+nets and proves the result equal to the patched RTL.
+
+=================================== ======================================
+figure                              value
+=================================== ======================================
+instances added                     217, of which 33 flops
+instances moved, removed, resized   0, 0, 0
+nets rerouted                       466
+equivalence with the patched RTL    proved (no point open)
+setup, slow corner                  +0.559 ns
+hold                                +0.092 ns
+power on the workload               117.34 mW
+static drop                         0.15%
+=================================== ======================================
+
+The new flops (9 in the fabric registers, 24 as holding and working copies
+in the core) are sinks on leaves of the existing always-on tree; the tree's
+own cells and places are unchanged. The weak flag joins the registered table
+select ahead of the loop.
+
+Sign-off of the ECO (configuration ``signoff/bazarduzu_icic_eco.toml``, same
+limits): a whole run without the decks (``eco_signoff``) passed every check
+but ``record``, frozen included, and a run of the decks alone
+(``eco_decks``) passed DRC and LVS, both on the same DEF (sha256 51f2fb58).
+The record row was missing because neither run had ``--record``; a short
+run with ``--record`` (``eco_record``) wrote it. No single whole run has
+given SIGNOFF PASS on the ECO yet, so signoff/pending keeps a row for it.
