@@ -23,10 +23,20 @@ power on the workload               117.34 mW
 static drop                         0.15%
 =================================== ======================================
 
-The new flops (9 in the fabric registers, 24 as holding and working copies
-in the core) are sinks on leaves of the existing always-on tree; the tree's
-own cells and places are unchanged. The weak flag joins the registered table
-select ahead of the loop.
+The new flops (9 in the fabric registers and 24 in the core) are sinks on
+leaves of the existing always-on tree; the tree's own cells and places are
+unchanged. The core needs three copies of the 8-bit threshold, not two: a
+working copy loaded at a symbol's first column changes before the previous
+symbol's last carriers reach the table select, so a third copy beside the
+sums reloads at every load-pass carrier. The patched specification states
+this. The weak flag joins the registered table select ahead of the loop.
+
+Known weaknesses of the ECO: the 24 core flops all joined one core chain and
+the 9 fabric flops chain 7, so the chains are unbalanced, and no scan shift
+was simulated on the ECO netlist; 43 base gates left without loads stay in
+place, so that no base cell is moved or removed; the cone matcher works from
+random patterns, so only the final proof vouches for the result, and it runs
+after every layout.
 
 Sign-off of the ECO (configuration ``signoff/bazarduzu_icic_eco.toml``, same
 limits): a whole run without the decks (``eco_signoff``) passed every check
