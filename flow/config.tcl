@@ -26,11 +26,12 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
-# cell area after scan grows by the tree, hold and setup repair; 18% covers
-# the buffers seen on IHP blocks of this size
+# cell area after scan grows by the tree, hold and setup repair: the routed
+# base on the first outline (signoff_run5) had 1,034,540 um2 of cells for
+# 948,537 um2 of scan netlist, 9.1% more
 set utilization 0.52
 set aspect_ratio 1.4
-set repair_allowance 0.18
+set repair_allowance 0.091
 set core_margin 4.8
 set bank_gap_min 140.0
 # each channel carries the data of two bank rows to the gap between the

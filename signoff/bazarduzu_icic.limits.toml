@@ -63,3 +63,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 17500
+
+# outline at 52% utilization, fixed at RTL freeze (09440ab): routed standard
+# cells 1,034,540 um2 and SRAMs 1,537,222 um2 over 0.52 give a core of about
+# 1,880 x 2,635 um at 1.4 tall to 1 wide, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 5010000
