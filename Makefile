@@ -36,7 +36,7 @@ equivalence-place: $(EQ_PLACE_PASS)
 
 # own checks of the layout
 own_utilization:
-	python3 scripts/placed_utilization.py --def $(PNR_DIR)/2_place.def --lef $(OWN_LEF)
+	python3 scripts/placed_utilization.py --def $(PNR_DIR)/5_final.def --lef $(OWN_LEF)
 
 own_clock:
 	python3 scripts/clock_skew.py --def $(PNR_DIR)/5_final.def --netlist $(PNR_DIR)/5_final.v --lef $(OWN_LEF) \

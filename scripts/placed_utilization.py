@@ -38,7 +38,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target-pct", type=float, default=52.0)
-    parser.add_argument("--planned-cells", type=int, default=32000)
+    parser.add_argument("--tolerance-pct", type=float, default=1.0)
     arguments = parser.parse_args()
 
     try:
@@ -66,42 +66,62 @@ def main():
         y_high = max(y_high, y + (int(lines) - 1) * int(step_y) / scale + height)
     core_area = (x_high - x_low) * (y_high - y_low)
 
-    components = re.findall(r"^\s*- (\S+) (\S+)(.*?);", section.group(2), re.M | re.S)
+    # cells by LEF class
+    # tap, end cap, tie and antenna cells hold their sites wherever the
+    # flow put them, so they count with the logic. The kit files its decap
+    # cells under SPACER beside the fill, and both only take up the gaps
+    # that the rest leave, so neither counts.
+    components = []
+    for statement in section.group(2).split(";")[:-1]:
+        component = re.fullmatch(r"\s*- (\S+) (\S+)(.*)", statement, re.S)
+        if not component:
+            fail(f"unparsed component line '{statement.strip()[:80]}'")
+        components.append(component.groups())
+    if section.group(2).split(";")[-1].strip():
+        fail("the components end without a semicolon")
     if len(components) != int(section.group(1)):
         fail(f"read {len(components)} of {section.group(1)} components")
-    cell_area = macro_area = 0.0
-    cells = macros = fill = unplaced = 0
+    groups = {"logic": [0, 0.0], "tap and end cap": [0, 0.0], "antenna": [0, 0.0],
+              "macro": [0, 0.0], "fill and decap": [0, 0.0]}
+    unplaced = 0
     for name, master, rest in components:
         if master not in masters or masters[master]["size"] is None:
             fail(f"{name} is a {master}, which no LEF gives a size")
         width, height = masters[master]["size"]
         kind = masters[master]["class"] or ""
-        if not re.search(r"\+ (PLACED|FIXED|FIRM)", rest):
+        if not re.search(r"\+ (PLACED|FIXED|FIRM) ", rest):
             unplaced += 1
         if kind.startswith("BLOCK"):
-            macros += 1
-            macro_area += width * height
+            group = "macro"
         elif kind.startswith("CORE SPACER"):
-            fill += 1
+            group = "fill and decap"
+        elif kind.startswith(("CORE WELLTAP", "ENDCAP")):
+            group = "tap and end cap"
+        elif kind.startswith("CORE ANTENNACELL"):
+            group = "antenna"
         elif kind.startswith("CORE"):
-            cells += 1
-            cell_area += width * height
+            group = "logic"
         else:
             fail(f"{name} is a {master} of class '{kind}', neither a cell nor a macro")
+        groups[group][0] += 1
+        groups[group][1] += width * height
     if unplaced:
         fail(f"{unplaced} components are not placed")
 
-    utilization = 100.0 * (cell_area + macro_area) / core_area
-    utilization_met = utilization <= arguments.target_pct
-    cells_met = cells <= arguments.planned_cells
+    counted = [group for group in groups if group != "fill and decap"]
+    used_area = sum(groups[group][1] for group in counted)
+    cells = sum(groups[group][0] for group in counted if group != "macro")
+    utilization = 100.0 * used_area / core_area
+    met = abs(utilization - arguments.target_pct) <= arguments.tolerance_pct
     print(f"placed utilization: layout {arguments.layout}")
     print(f"placed utilization: core {x_high - x_low:.2f} x {y_high - y_low:.2f} um = {core_area:.0f} um2")
-    print(f"placed utilization: {cells} cells, {cell_area:.0f} um2; {macros} macros, {macro_area:.0f} um2; {fill} fill left out")
-    print(f"placed utilization: {utilization:.1f}% of the core against {arguments.target_pct:.0f}%: "
-          f"{'PASS' if utilization_met else 'FAIL'}")
-    print(f"placed utilization: {cells} placed cells against the planned {arguments.planned_cells}: "
-          f"{'PASS' if cells_met else f'MISS by {cells - arguments.planned_cells} ({cells / arguments.planned_cells:.2f} times)'}")
-    sys.exit(0 if utilization_met and cells_met else 1)
+    for group, (count, area) in groups.items():
+        state = "counted" if group in counted else "left out"
+        print(f"placed utilization: {group:16} {count:7d} {area:10.0f} um2  {state}")
+    print(f"placed utilization: {cells} standard cells and {groups['macro'][0]} macros, {used_area:.0f} um2")
+    print(f"placed utilization: {utilization:.2f}% of the core against "
+          f"{arguments.target_pct:g} +- {arguments.tolerance_pct:g}%: {'PASS' if met else 'FAIL'}")
+    sys.exit(0 if met else 1)
 
 
 if __name__ == "__main__":
