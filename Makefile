@@ -38,6 +38,17 @@ equivalence-place: $(EQ_PLACE_PASS)
 own_utilization:
 	python3 scripts/placed_utilization.py --def $(PNR_DIR)/5_final.def --lef $(OWN_LEF)
 
+# decision loop at the slow corner; the ECO revision names its own netlist,
+# parasitics and SDC through these variables
+.PHONY: own_loop
+LOOP_NETLIST ?= $(PNR_DIR)/5_final.v
+LOOP_SPEF ?= $(OWN_PARASITICS)/slow_1p08V_125C.spef
+LOOP_SDC ?= constraints/bazarduzu_icic.sdc
+own_loop:
+	LOOP_LEFS='$(OWN_LEF)' LOOP_LIBS='$(call own_libs,slow_1p08V_125C,slow_1p08V_125C)' \
+	  LOOP_NETLIST=$(LOOP_NETLIST) LOOP_SPEF=$(LOOP_SPEF) LOOP_SDC=$(LOOP_SDC) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/loop_slack.tcl
+
 own_clock:
 	python3 scripts/clock_skew.py --def $(PNR_DIR)/5_final.def --netlist $(PNR_DIR)/5_final.v --lef $(OWN_LEF) \
 	  --corner slow $(OWN_PARASITICS)/slow_1p08V_125C.spef '$(call own_libs,slow_1p08V_125C,slow_1p08V_125C)' \
