@@ -468,7 +468,7 @@ sum over 0.52                    4,946,301
 At 1.4 tall to 1 wide, rounded up to whole sites and rows, this gives a
 core of 1,879.68 x 2,634.66 um (4.952 mm2). With a margin of 4.8 um at the
 sides and two rows (7.56 um) at the top and bottom, the die is
-1,889.28 x 2,649.78 um (5,006,200 um2). The width is never less than two
+1,889.28 x 2,649.78 um (5,006,176 um2). The width is never less than two
 banks and a gap of 140 um.
 
 The utilization of the final layout, taken as the standard cells and macros
