@@ -1,7 +1,7 @@
 # decision gate ECO on a routed layout
 # Synthesis runs from inside the patched copy, so that tools/synth.tcl reads
 # the copy's constraints, which time the new registers' crossing.
-.PHONY: eco eco-source eco-synth eco-cones eco-layout eco-eqcheck
+.PHONY: eco eco-source eco-synth eco-cones eco-layout eco-eqcheck eco-handoff
 
 ECO_DIR := build/eco
 ECO_BASE ?= build/pnr
@@ -10,6 +10,7 @@ ECO_PATCH := eco/decision_gate.patch
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PARTS := rtl tb model tests constraints doc
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_BENCH := $(addprefix $(ECO_SOURCE)/,$(BENCH))
 
 eco: $(ECO_DIR)/eq/eqcheck.pass
 eco-source: $(ECO_SOURCE)/source.done
@@ -17,6 +18,7 @@ eco-synth: $(ECO_DIR)/synth/bazarduzu_icic.v
 eco-cones: $(ECO_DIR)/cones.tcl
 eco-layout: $(ECO_DIR)/pnr/eco.done
 eco-eqcheck: $(ECO_DIR)/eq/eqcheck.pass
+eco-handoff: $(ECO_DIR)/pnr/handoff.done
 
 # patched copy
 # The gate case is written again by the patched generator and must come out
@@ -90,3 +92,18 @@ $(ECO_EQ_DIR)/eqcheck.pass: $(ECO_EQ_DIR)/inputs.sha256
 	cd $$(readlink -f $(ECO_EQ_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }
 	@grep Verdict $(ECO_EQ_DIR)/eqcheck.out
 	cp $(ECO_EQ_DIR)/inputs.sha256 $@
+
+# hand-off views of the ECO revision, one corner a session
+# The layout script runs from inside the patched copy, so that it reads and
+# hands off the copy's constraints. The views go to the ECO layout's folder.
+ECO_HANDOFF_DIR := $(ECO_PNR_DIR)/handoff
+ECO_HANDOFF := cd $(ECO_SOURCE) && PNR_DIR=$(CURDIR)/$(ECO_PNR_DIR) $(PNR)
+$(eval $(call content_stamp,$(ECO_HANDOFF_DIR).sha256,flow/handoff.tcl $(PNR_SHARED) $(ECO_PNR_DIR)/eco.done $(addprefix $(ECO_SOURCE)/,$(SDC)),$(ECO_HANDOFF) flow/handoff.tcl $(HANDOFF_CORNERS),$(ECO_PNR_DIR)/eco.done))
+
+$(ECO_HANDOFF_DIR).done: $(ECO_HANDOFF_DIR).sha256
+	rm -rf $@ $(ECO_HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  (export HANDOFF_CORNER=$$corner; $(ECO_HANDOFF) -log $(CURDIR)/$(ECO_PNR_DIR)/handoff_$$corner.log \
+	    $(CURDIR)/flow/handoff.tcl) || exit 1; \
+	done
+	cp $< $@

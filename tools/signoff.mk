@@ -1,9 +1,18 @@
 # own checks beside the sign-off
-OWN_DIR := build/own
+OWN_DIR ?= build/own
 OWN_THREADS := 4
 OWN_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 OWN_SRAM := $(KIT)/sg13g2_sram
 OWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# the revision under check: the base by default, the ECO from the own_eco target
+OWN_NETLIST ?= $(PNR_DIR)/5_final.v
+OWN_DEF ?= $(PNR_DIR)/5_final.def
+OWN_RTL ?= $(RTL)
+OWN_BENCH ?= $(BENCH)
+OWN_SDC ?= constraints/bazarduzu_icic.sdc
+OWN_IDLE_RUN ?= +test=idle
+OWN_LOAD_RUN ?= +test=workload
 
 # parasitics of the layout under check, as a whole sign-off run leaves them
 OWN_PARASITICS ?= build/signoff/bazarduzu_icic/parasitics
@@ -27,16 +36,17 @@ OWN_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {star
 .PHONY: own_scan own_reset own_power
 
 own_scan:
-	python3 scripts/scan_shift.py --netlist $(PNR_DIR)/5_final.v --liberty $(LIBERTY) --models $(SIM_MODELS) \
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --liberty $(LIBERTY) --models $(SIM_MODELS) \
 	  --simulator '$(call own_sim,scan)' --out $(OWN_DIR)/scan
 
 own_reset:
-	python3 scripts/reset_unknowns.py --rtl $(RTL) --models $(SIM_MODELS) \
+	python3 scripts/reset_unknowns.py --rtl $(OWN_RTL) --models $(SIM_MODELS) \
 	  --simulator '$(call own_sim,reset)' --out $(OWN_DIR)/reset
 
 own_power:
-	python3 scripts/standard_cell_power.py --netlist $(PNR_DIR)/5_final.v --bench $(BENCH) --top $(BENCH_TOP) \
+	python3 scripts/standard_cell_power.py --netlist $(OWN_NETLIST) --bench $(OWN_BENCH) --top $(BENCH_TOP) \
 	  --models $(SIM_MODELS) --simulator '$(call own_sim,power)' --activity '$(OWN_ACTIVITY)' \
-	  --def $(PNR_DIR)/5_final.def --lef $(OWN_LEF) --lib $(call own_libs,typ_1p20V_25C,typ_1p20V_25C) \
-	  --spef $(OWN_PARASITICS)/typ_1p20V_25C.spef --sdc constraints/bazarduzu_icic.sdc \
+	  --idle-run '$(OWN_IDLE_RUN)' --load-run '$(OWN_LOAD_RUN)' \
+	  --def $(OWN_DEF) --lef $(OWN_LEF) --lib $(call own_libs,typ_1p20V_25C,typ_1p20V_25C) \
+	  --spef $(OWN_PARASITICS)/typ_1p20V_25C.spef --sdc $(OWN_SDC) \
 	  --openroad 'openroad -no_init -no_splash -exit -threads $(OWN_THREADS)' --out $(OWN_DIR)/power
