@@ -70,10 +70,6 @@ proc reference_net {reference} {
   error "eco: reference $reference"
 }
 
-# routed gates that no load is left on stay where they are, so that no cell of
-# the base moves or goes
-puts "eco: [llength $eco_removed] gates of the base left without loads"
-
 # new gates and registers, with their inputs on the nets the patch names
 set added {}
 set new_names [dict create]
@@ -126,6 +122,40 @@ foreach endpoint $eco_endpoints {
   touch $net
   puts "eco: $what now from [$net getName]"
 }
+
+# base gates that the changed endpoints leave without loads
+# The patch finds them in the netlist. Each must drive nothing in the layout
+# but other gates of the list, or the run stops.
+set removed_gates [dict create]
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: the layout has no gate $name to remove"
+  }
+  dict set removed_gates $name $inst
+}
+dict for {name inst} $removed_gates {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getBTerms]] > 0} {
+        error "eco: $name drives a port"
+      }
+      foreach load [$net getITerms] {
+        set other [[$load getInst] getName]
+        if {$other ne $name && ![dict exists $removed_gates $other]} {
+          error "eco: $name still drives $other"
+        }
+      }
+    }
+    touch $net
+  }
+}
+dict for {name inst} $removed_gates {
+  odb::dbInst_destroy $inst
+}
+puts "eco: [dict size $removed_gates] gates of the base left without loads, removed"
 
 # nets left with neither driver nor load
 foreach name [dict keys $touched] {
@@ -351,77 +381,236 @@ foreach inst $added {
   }
 }
 
-# scan: each domain's new registers in a row from the existing register nearest
-# to the first, whose successor on its chain then follows the last
+# scan
+# Each new register goes in right after the nearest scan register on a chain
+# of its clock that is still shorter than the domain's mean length after the
+# ECO, which keeps the chains balanced. Synchronizer stages keep their scan
+# links, and no chain changes its last register, so that none comes to end on
+# a first stage.
+set sync_stage {\.stage\[\d+\]}
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]
+}
+
+# scan inputs and scan outputs that a net reaches through buffers and inverters
+proc scan_stops {net} {
+  set stops {}
+  set front [list $net]
+  set seen [dict create]
+  while {[llength $front]} {
+    set current [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend stops [list port $bterm]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend stops [list flop $iterm]
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+proc is_sync_stage {inst} {
+  regexp $::sync_stage [string map {\\ {}} [$inst getName]]
+}
+
+# chains as the base has them
+set chain_count [expr {$scan_chains_core + $scan_chains_fabric}]
+set successor_of [dict create]
+set chain_of [dict create]
+set chain_lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous ""
+  set length 0
+  while 1 {
+    set stops [scan_stops $net]
+    if {[llength $stops] != 1} {
+      error "eco: chain $index after '$previous' has [llength $stops] scan successors"
+    }
+    lassign [lindex $stops 0] kind object
+    if {$previous ne ""} {
+      dict set successor_of $previous [lindex $stops 0]
+    }
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$index\]"} {
+        error "eco: chain $index ends at [$object getName]"
+      }
+      break
+    }
+    set flop [$object getInst]
+    set previous [$flop getName]
+    if {[dict exists $chain_of $previous]} {
+      error "eco: $previous is reached twice on the chains"
+    }
+    dict set chain_of $previous $index
+    incr length
+    set net [[$flop findITerm Q] getNet]
+  }
+  lappend chain_lengths $length
+}
+puts "eco: base chain lengths $chain_lengths"
+
+proc scan_place {inst} {
+  if {[is_new $inst]} {
+    return [dict get $::new_places [$inst getName]]
+  }
+  center $inst
+}
+
+proc may_lead {inst} {
+  set stop [dict get $::successor_of [$inst getName]]
+  expr {[lindex $stop 0] eq "flop" && ![is_sync_stage $inst] && ![is_sync_stage [[lindex $stop 1] getInst]]}
+}
+
+set scan_domains [list $scan_core_clock [list 0 $scan_chains_core] $scan_fabric_clock [list $scan_chains_core $scan_chains_fabric]]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-proc chain_successor {flop} {
-  set net [[$flop findITerm Q] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+# copies of scan_en behind buffers and inverter pairs
+proc true_copies {net} {
+  set result {}
+  set front [list [list $net 0]]
+  while {[llength $front]} {
+    lassign [lindex $front end] current inverted
+    set front [lrange $front 0 end-1]
+    if {!$inverted && [llength [$current getBTerms]] == 0} {
+      lappend result $current
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [list [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]]
+        }
+      }
     }
   }
-  foreach bterm [$net getBTerms] {
-    return $bterm
-  }
-  return ""
+  return $result
 }
+set scan_enable_copies [true_copies $scan_enable]
 
-foreach port {core_clk fabric_clk} {
-  set flops [lmap item $registers {expr {[lindex $item 1] eq $port ? [lindex $item 0] : [continue]}}]
-  if {![llength $flops]} continue
+dict for {port range} $scan_domains {
+  lassign $range first count
+  set chains {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lappend chains $chain
+  }
+  set pending [lmap item $registers {expr {[lindex $item 1] eq $port ? [lindex $item 0] : [continue]}}]
+  if {![llength $pending]} continue
 
-  # order by nearest neighbour from the first
-  set ordered [list [lindex $flops 0]]
-  set left [lrange $flops 1 end]
-  while {[llength $left]} {
-    lassign [dict get $new_places [[lindex $ordered end] getName]] x y
+  # room on each chain up to the domain's mean, rounded up
+  set total [llength $pending]
+  foreach chain $chains {
+    incr total [lindex $chain_lengths $chain]
+  }
+  set mean [expr {($total + $count - 1) / $count}]
+  set room [dict create]
+  foreach chain $chains {
+    dict set room $chain [expr {max(0, $mean - [lindex $chain_lengths $chain])}]
+  }
+
+  # nearest base register that may lead, for each new register and chain
+  set leaders [dict create]
+  dict for {name chain} $chain_of {
+    if {$chain ni $chains} continue
+    set flop [$block findInst $name]
+    if {![may_lead $flop]} continue
+    lassign [center $flop] fx fy
+    foreach inst $pending {
+      lassign [scan_place $inst] x y
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      set key [list [$inst getName] $chain]
+      if {![dict exists $leaders $key] || $distance < [lindex [dict get $leaders $key] 1]} {
+        dict set leaders $key [list $flop $distance]
+      }
+    }
+  }
+
+  # closest pair first, and a register already on a chain may lead the next
+  set joined [dict create]
+  while {[llength $pending]} {
     set best ""
-    foreach flop $left {
-      lassign [dict get $new_places [$flop getName]] fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $flop $distance]
+    foreach inst $pending {
+      lassign [scan_place $inst] x y
+      foreach chain $chains {
+        if {[dict get $room $chain] <= 0} continue
+        set options {}
+        if {[dict exists $leaders [list [$inst getName] $chain]]} {
+          lappend options [dict get $leaders [list [$inst getName] $chain]]
+        }
+        if {[dict exists $joined $chain]} {
+          foreach other [dict get $joined $chain] {
+            lassign [scan_place $other] fx fy
+            lappend options [list $other [expr {abs($fx - $x) + abs($fy - $y)}]]
+          }
+        }
+        foreach option $options {
+          if {$best eq "" || [lindex $option 1] < [lindex $best 1]} {
+            set best [list [lindex $option 0] [lindex $option 1] $inst $chain]
+          }
+        }
       }
     }
-    lappend ordered [lindex $best 0]
-    set left [lsearch -all -inline -not -exact $left [lindex $best 0]]
-  }
+    if {$best eq ""} {
+      error "eco: no chain on $port has room for [llength $pending] more registers"
+    }
+    lassign $best leader distance inst chain
 
-  # the existing scan register of the same clock nearest to the first
-  lassign [dict get $new_places [[lindex $ordered 0] getName]] x y
-  set best ""
-  foreach leaf [dict get $leaves $port] {
-    foreach iterm [$leaf getITerms] {
-      set flop [$iterm getInst]
-      if {[is_new $flop] || [$flop findITerm SCD] eq "NULL"} continue
-      if {[chain_successor $flop] eq ""} continue
-      lassign [center $flop] fx fy
-      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $flop $distance]
+    # the leader's successor now follows the new register
+    set stop [dict get $successor_of [$leader getName]]
+    set successor [lindex $stop 1]
+    set net [$successor getNet]
+    [$inst findITerm SCD] connect $net
+    touch $net
+    $successor disconnect
+    set output [[$inst findITerm Q] getNet]
+    $successor connect $output
+    touch $output
+    dict set successor_of [$inst getName] $stop
+    dict set successor_of [$leader getName] [list flop [$inst findITerm SCD]]
+    dict set chain_of [$inst getName] $chain
+    dict lappend joined $chain $inst
+    dict incr room $chain -1
+    lset chain_lengths $chain [expr {[lindex $chain_lengths $chain] + 1}]
+    set pending [lsearch -all -inline -not -exact $pending $inst]
+
+    # scan enable from the nearest copy with room under the fanout limit
+    lassign [scan_place $inst] x y
+    set nearest ""
+    foreach copy $scan_enable_copies {
+      if {[llength [$copy getITerms]] - 1 >= $fanout_limit} continue
+      lassign [net_place $copy] cx cy
+      set copy_distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$nearest eq "" || $copy_distance < [lindex $nearest 1]} {
+        set nearest [list $copy $copy_distance]
       }
     }
+    if {$nearest eq ""} {
+      error "eco: no copy of scan_en has room for [$inst getName]"
+    }
+    [$inst findITerm SCE] connect [lindex $nearest 0]
+    touch [lindex $nearest 0]
+    puts [format "eco: %s on chain %d after %s, %.0f um away" [$inst getName] $chain [$leader getName] \
+      [ord::dbu_to_microns $distance]]
   }
-  if {$best eq ""} {
-    error "eco: no scan register on $port to join"
-  }
-  set previous [lindex $best 0]
-  set successor [chain_successor $previous]
-  set previous_net [[$previous findITerm Q] getNet]
-  touch $previous_net
-  foreach flop $ordered {
-    [$flop findITerm SCD] connect $previous_net
-    [$flop findITerm SCE] connect [[[lindex $best 0] findITerm SCE] getNet]
-    touch [[$flop findITerm SCE] getNet]
-    set previous_net [[$flop findITerm Q] getNet]
-    touch $previous_net
-  }
-  $successor disconnect
-  $successor connect $previous_net
-  puts "eco: [llength $ordered] registers on $port join the chain after [[lindex $best 0] getName]"
 }
+puts "eco: chain lengths $chain_lengths"
 
 # legalize the new cells alone
 set locked {}
@@ -606,8 +795,9 @@ foreach macro $macros {
 exec python3 $flow_dir/../scripts/merge_gds.py $results_dir/5_final.def $results_dir/5_final.gds --tech $klayout_tech \
   {*}[concat {*}[lmap lef $lefs {list --lef $lef}]] {*}[concat {*}[lmap gds $layouts {list --cells $gds}]] >@ stdout 2>@ stderr
 
-if {[llength $added_names] + [llength $moved_names] > 300} {
-  error "eco: [llength $added_names] added and [llength $moved_names] moved, above 300"
+set changed [expr {[llength $added_names] + [llength $moved_names] + [llength $removed_names]}]
+if {$changed > 300} {
+  error "eco: $changed instances added, moved or removed, above 300"
 }
 if {$router_violations > 0 || $antenna_nets > 0} {
   error "eco: the routes are not clean, see $results_dir/5_final_drc.rpt and $results_dir/eco_antenna.rpt"
