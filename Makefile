@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all handoff signoff own_utilization own_clock synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all handoff signoff own_utilization own_clock own_eco own_eco_changes synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -29,14 +29,14 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
-handoff: $(PNR_DIR)/handoff.done
+handoff: $(PNR_DIR)/handoff.done eco-handoff
 
 place-check: $(PNR_DIR)/check_place.done
 equivalence-place: $(EQ_PLACE_PASS)
 
 # own checks of the layout
 own_utilization:
-	python3 scripts/placed_utilization.py --def $(PNR_DIR)/5_final.def --lef $(OWN_LEF)
+	python3 scripts/placed_utilization.py --def $(OWN_DEF) --lef $(OWN_LEF)
 
 # decision loop at the slow corner; the ECO revision names its own netlist,
 # parasitics and SDC through these variables
@@ -50,11 +50,46 @@ own_loop:
 	  openroad -no_init -no_splash -exit -threads 1 scripts/loop_slack.tcl
 
 own_clock:
-	python3 scripts/clock_skew.py --def $(PNR_DIR)/5_final.def --netlist $(PNR_DIR)/5_final.v --lef $(OWN_LEF) \
+	python3 scripts/clock_skew.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --lef $(OWN_LEF) \
 	  --corner slow $(OWN_PARASITICS)/slow_1p08V_125C.spef '$(call own_libs,slow_1p08V_125C,slow_1p08V_125C)' \
 	  --corner typical $(OWN_PARASITICS)/typ_1p20V_25C.spef '$(call own_libs,typ_1p20V_25C,typ_1p20V_25C)' \
 	  --corner fast $(OWN_PARASITICS)/fast_1p32V_m40C.spef '$(call own_libs,fast_1p32V_m40C,fast_1p32V_m55C)' \
-	  --sdc constraints/bazarduzu_icic.sdc --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/clock
+	  --sdc $(OWN_SDC) --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/clock
+
+# own checks of the ECO revision, on the parasitics of its own sign-off
+# The idle and workload runs leave the decision gate off, so the power check
+# runs copies of their cases with ENABLE and a threshold in every set.
+ECO_OWN_DIR := $(ECO_DIR)/own
+ECO_PARASITICS ?= build/signoff/bazarduzu_icic_eco/parasitics
+ECO_GATE_CASES := $(ECO_OWN_DIR)/cases
+# 32 gates about a tenth of the workload's data and auxiliary carriers
+ECO_GATE_THRESHOLD := 32
+ECO_OWN := OWN_DIR=$(ECO_OWN_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/5_final.v OWN_DEF=$(ECO_PNR_DIR)/5_final.def \
+  OWN_RTL='$(ECO_RTL)' OWN_BENCH='$(ECO_BENCH)' OWN_SDC=$(ECO_SOURCE)/constraints/bazarduzu_icic.sdc \
+  OWN_IDLE_RUN='+test=idle +cases=$(ECO_GATE_CASES)' OWN_LOAD_RUN='+test=workload +cases=$(ECO_GATE_CASES)' \
+  OWN_PARASITICS=$(ECO_PARASITICS) \
+  LOOP_NETLIST=$(ECO_PNR_DIR)/5_final.v LOOP_SDC=$(ECO_SOURCE)/constraints/bazarduzu_icic.sdc
+
+own_eco_changes:
+	@mkdir -p $(ECO_OWN_DIR)
+	python3 scripts/eco_changes.py --base $(ECO_START)/5_final.def --changed $(ECO_PNR_DIR)/5_final.def \
+	  --leave-out 'sg13g2_fill_*' 'sg13g2_decap_*' --limit 300 --list $(ECO_OWN_DIR)/changes.txt
+
+ECO_GATE_INPUTS := scripts/gate_cases.py $(addprefix $(ECO_SOURCE)/,model/icic_model.py model/make_cases.py \
+  $(foreach case,workload idle,tests/cases/$(case)/columns.hex tests/cases/$(case)/config.hex))
+ECO_GATE_COMMAND := python3 scripts/gate_cases.py --model $(ECO_SOURCE)/model --cases $(ECO_SOURCE)/tests/cases \
+  --names workload idle --threshold $(ECO_GATE_THRESHOLD) --out $(ECO_GATE_CASES)
+$(eval $(call content_stamp,$(ECO_OWN_DIR)/cases.sha256,$(ECO_GATE_INPUTS),$(ECO_GATE_COMMAND),))
+
+$(ECO_OWN_DIR)/cases.done: $(ECO_OWN_DIR)/cases.sha256
+	rm -rf $(ECO_GATE_CASES)
+	$(ECO_GATE_COMMAND)
+	cp $< $@
+
+own_eco: $(ECO_OWN_DIR)/cases.done
+	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || failed=1; \
+	done; exit $$failed
 
 # sign-off of the layout, then the own checks on its parasitics
 # the own checks all run, so that every miss is printed, and the target
@@ -65,4 +100,6 @@ signoff: all
 	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)_eco
 	failed=0; for check in own_scan own_reset own_utilization own_power own_clock; do \
 	  $(MAKE) --no-print-directory $$check OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
-	done; exit $$failed
+	done; \
+	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
+	exit $$failed
