@@ -108,6 +108,30 @@ foreach memory [$block getInsts] {
   }
 }
 
+# clock buffers left without loads
+# moving the gates and the memory taps can empty a leaf, whose buffer would
+# still switch with the clock and hold a load of the net above it; each is
+# removed, then its driver looked at again
+proc remove_unloaded_clock_buffers {} {
+  set unloaded 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set net [[$inst getFirstOutput] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr unloaded
+      set removed 1
+    }
+  }
+  return $unloaded
+}
+
 # room on a clock net
 # the kit's fanout limit of 8 binds clock buffers too, so a gate or a memory
 # tap moves only onto a tree net that has a free load
@@ -145,6 +169,8 @@ foreach gate_net [lsort -unique [lmap item $memory_pins {lindex $item 3}]] {
   set clock_net [[$gate findITerm CLK] getNet]
   disconnect_pin [$clock_net getName] "[$gate getName]/CLK"
   connect_pin [$upstream getName] "[$gate getName]/CLK"
+  # the leaf that the gate left frees its load on the root for the next gate
+  remove_unloaded_clock_buffers
   lassign [iterm_center [$gate findITerm GCLK]] x y
   set chain {}
   for {set count 0} {$count < $gate_delay_limit} {incr count} {
@@ -202,26 +228,7 @@ detailed_placement
 repair_clock_nets
 estimate_parasitics -placement
 
-# clock buffers left without loads
-# moving the gates and the memory taps can empty a leaf, whose buffer would
-# still switch with the clock; each is removed, then its driver looked at again
-set unloaded 0
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst getFirstOutput] getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr unloaded
-    set removed 1
-  }
-}
-puts "cts: $unloaded clock buffers without loads removed"
+puts "cts: [remove_unloaded_clock_buffers] clock buffers without loads removed"
 
 # timing against the built tree
 read_constraints 1
