@@ -24,6 +24,13 @@ module tb_bazarduzu_icic;
   localparam int RESET_BOTH_ROUNDS = 6;
   localparam int END_POLL_PAIRS = 12;
   localparam int END_LEAD_WORDS = 24;
+  localparam int TRACE_READS = 16;
+  localparam int RELEASE_EDGES = 9;
+  localparam int RELEASE_EDGES_SCAN = 7;
+  localparam int CUT_EDGES = 4;
+  localparam int CUT_EDGES_SCAN = 2;
+  localparam int PASS_CYCLES = 200;
+  localparam int PILOT_CARRIERS = 16;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -350,6 +357,7 @@ module tb_bazarduzu_icic;
   int in_gap_percent = 0;
   int withdraw_percent = 0;
   bit out_random = 1'b0;
+  int word_allow = -1;
 
   // stream monitor
   initial begin : stream_monitor
@@ -435,7 +443,7 @@ module tb_bazarduzu_icic;
       @(posedge core_clk);
       #(SKEW_NS);
       if (!out_random) begin
-        out_ready = 1'b1;
+        out_ready = word_allow < 0 || word_next < word_allow;
       end else begin
         if (burst_left == 0) begin
           mode = random_below(RNG_OUT, 10);
@@ -1250,6 +1258,312 @@ module tb_bazarduzu_icic;
     ahb_release();
   endtask
 
+  // test mode: reset synchronizers bypassed, every SRAM deselected
+
+  // a core reset of 100 ns, 7 ns after a fabric edge, with a column offered throughout and STATUS
+  // read in every fabric cycle; CORE_RESET follows the core's reset at once in test mode and two
+  // fabric edges later otherwise
+  task automatic traced_core_reset(input int column, input bit scan);
+    real start;
+    real asserted;
+    real alive;
+    real seen;
+    int release_cycle;
+    int edges;
+    bit expected_bit;
+    edges = scan ? RELEASE_EDGES_SCAN : RELEASE_EDGES;
+    ahb_acquire();
+    op_clear();
+    for (int i = 0; i < TRACE_READS; i++)
+      op_add(1'b0, REG_STATUS, '0);
+    start = $realtime;
+    fork
+      ahb_run();
+      begin
+        #(2.0 * FABRIC_PERIOD_NS + 6.0);
+        asserted = $realtime;
+        core_rst_n = 1'b0;
+        in_data = columns[column][213:0];
+        offered_column = column;
+        in_valid = 1'b1;
+        #(RESET_MIN_NS + FABRIC_PERIOD_NS);
+        release_cycle = core_cycle;
+        core_rst_n = 1'b1;
+        fork
+          begin
+            // the core's alive flop rises one edge after its reset ends
+            repeat (scan ? 1 : 3)
+              @(posedge core_clk);
+            alive = $realtime;
+          end
+          begin
+            offer_column(column);
+            park();
+          end
+        join
+      end
+    join
+    ahb_release();
+    if (accept_cycle[column] - release_cycle != edges)
+      fail($sformatf("test mode %0d: first column taken at core edge %0d after core_rst_n rose, expected %0d",
+                     scan, accept_cycle[column] - release_cycle, edges));
+    for (int k = 0; k < TRACE_READS; k++) begin
+      seen = start - SKEW_NS + (k + 2) * FABRIC_PERIOD_NS - (scan ? 0.0 : 2.0 * FABRIC_PERIOD_NS);
+      expected_bit = seen > asserted && seen <= alive;
+      if (seen > alive - 0.5 && seen < alive + 0.5)
+        fail("bench: a fabric edge meets the core edge that ends the reset");
+      else if (op_rdata[k][1] !== expected_bit)
+        fail($sformatf("test mode %0d: CORE_RESET read %b in read %0d around a core reset, expected %b",
+                       scan, op_rdata[k][1], k, expected_bit));
+    end
+  endtask
+
+  task automatic load_in_test_mode(input int first_column, input int count);
+    test_mode = 1'b1;
+    for (int c = first_column; c < first_column + count; c++)
+      offer_column(c);
+    park();
+    repeat (PASS_CYCLES)
+      wait_core_slot();
+    test_mode = 1'b0;
+  endtask
+
+  // output word of a pilot whose neighbours carry its own column, with the decisions fed back
+  // from below and above; C_1 = j41 G and C_-1 = -j41 G
+  function automatic logic [31:0] pilot_word(input logic [213:0] data, input bit lower, input bit upper,
+                                             input longint below, input longint above);
+    longint a_i;
+    longint a_q;
+    longint g_i;
+    longint g_q;
+    longint w;
+    longint y_i;
+    longint y_q;
+    longint h_i;
+    longint h_q;
+    longint d_i;
+    longint d_q;
+    longint z_i;
+    longint z_q;
+    longint weight;
+    a_i = 0;
+    a_q = 0;
+    g_i = 0;
+    g_q = 0;
+    w = 0;
+    for (int b = 0; b < 4; b++) begin
+      y_i = longint'(signed'(data[52 * b +: 10]));
+      y_q = longint'(signed'(data[52 * b + 10 +: 10]));
+      h_i = longint'(signed'(data[52 * b + 20 +: 8]));
+      h_q = longint'(signed'(data[52 * b + 28 +: 8]));
+      d_i = longint'(signed'(data[52 * b + 36 +: 8]));
+      d_q = longint'(signed'(data[52 * b + 44 +: 8]));
+      a_i += h_i * y_i + h_q * y_q;
+      a_q += h_i * y_q - h_q * y_i;
+      g_i += h_i * d_i + h_q * d_q;
+      g_q += h_i * d_q - h_q * d_i;
+      w += h_i * h_i + h_q * h_q;
+    end
+    if (w == 0)
+      return 32'd0;
+    z_i = a_i * 8192;
+    z_q = a_q * 8192;
+    if (lower) begin
+      z_i += 41 * g_q * below;
+      z_q -= 41 * g_i * below;
+    end
+    if (upper) begin
+      z_i -= 41 * g_q * above;
+      z_q += 41 * g_i * above;
+    end
+    weight = w / 256 > 255 ? 255 : w / 256;
+    return {weight[7:0], soft_value(z_q, w), soft_value(z_i, w)};
+  endfunction
+
+  // drops offered in every cycle while the fabric reset falls; the core stops taking them
+  // once its view of that reset falls, at once in test mode and two edges later otherwise
+  task automatic fabric_reset_cut(input bit scan);
+    int last_taken;
+    configure(symbol_set[0], 1'b1);
+    test_mode = scan;
+    in_data = drop_column();
+    offered_column = -2;
+    in_valid = 1'b1;
+    repeat (8) begin
+      @(posedge core_clk);
+      #(SKEW_NS);
+      in_data = drop_column();
+    end
+    #(0.5);
+    ahb_hresetn = 1'b0;
+    last_taken = 0;
+    for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+      @(posedge core_clk);
+      if (in_ready)
+        last_taken = edge_count;
+      #(SKEW_NS);
+      in_data = drop_column();
+    end
+    park();
+    wait_fabric_slot();
+    ahb_hresetn = 1'b1;
+    test_mode = 1'b0;
+    cfg_loaded_set = -1;
+    if (last_taken != (scan ? CUT_EDGES_SCAN : CUT_EDGES))
+      fail($sformatf("test mode %0d: last drop taken at core edge %0d after ahb_hresetn fell, expected %0d",
+                     scan, last_taken, scan ? CUT_EDGES_SCAN : CUT_EDGES));
+  endtask
+
+  // a segment of pilots with test mode over the reads of its second sweep, which then sees the
+  // last carrier's bank data and, from the decision memory, carrier N-4's decision, the last one
+  // read in the first sweep; test mode rises after the first sweep's last bank access and falls
+  // after the second sweep's last decision read, before its first output write
+  task automatic pilots_with_test_mode(input int first_column, input int first_word);
+    logic [213:0] data;
+    longint below;
+    longint above;
+    for (int k = 0; k < PILOT_CARRIERS; k++) begin
+      data = random_column();
+      data[208] = k == 0;
+      data[210:209] = 2'd1;
+      columns[first_column + k] = {2'd0, data};
+    end
+    data = columns[first_column + PILOT_CARRIERS - 1][213:0];
+    below = data[211] ? -85 : 85;
+    above = columns[first_column + PILOT_CARRIERS - 4][211] ? -85 : 85;
+    for (int k = 0; k < PILOT_CARRIERS; k++)
+      expected[first_word + k] = pilot_word(data, k > 0, k < PILOT_CARRIERS - 1, below, above);
+    word_next = first_word;
+    word_stop = first_word + PILOT_CARRIERS;
+    driver_active = 1'b1;
+    for (int c = first_column; c < first_column + PILOT_CARRIERS; c++)
+      offer_column(c);
+    park();
+    repeat (PILOT_CARRIERS + 2)
+      @(posedge core_clk);
+    #(SKEW_NS);
+    test_mode = 1'b1;
+    repeat (PILOT_CARRIERS + 7)
+      @(posedge core_clk);
+    #(SKEW_NS);
+    test_mode = 1'b0;
+    driver_active = 1'b0;
+    wait (word_next >= word_stop);
+  endtask
+
+  task automatic test_scan_mode();
+    int source;
+    int length;
+    int first_column;
+    int first_word;
+    int replay_column;
+    int replay_word;
+    logic [31:0] stale [0:1];
+
+    source = symbol_total - 1;
+    length = set_seg_len(symbol_set[source]);
+    first_column = symbol_first_column[source];
+    first_word = symbol_first_word[source];
+    if (!symbol_clean[source] || set_seg_count(symbol_set[source]) != 3 || set_last_len(symbol_set[source]) != length
+        || first_word + 3 * length != word_total) begin
+      fail("test mode: the case must end with a complete symbol of three segments of one length");
+      return;
+    end
+
+    // the replay repeats the source's first two segments and then its second one again; the
+    // symbol after it is the source again
+    replay_column = column_total;
+    replay_word = word_total;
+    for (int k = 0; k < 3 * length; k++) begin
+      columns[replay_column + k] = columns[first_column + (k < 2 * length ? k : k - length)];
+      columns[replay_column + 3 * length + k] = columns[first_column + k];
+    end
+
+    // loads and first sweeps in test mode leave the banks and the decision memory of their parity
+    // as the segment two before left them, so the second sweep gives that segment's words again
+    for (int k = 0; k < 2 * length; k++)
+      expected[replay_word + k] = expected[first_word + length + k];
+    for (int k = 0; k < length; k++)
+      expected[replay_word + 2 * length + k] = expected[first_word + length + k];
+
+    // with every SRAM deselected, each word repeats the last word read from the output memory of
+    // its parity; a core reset restarts the parity, so segments 0 and 2 take the parity of the
+    // replay's second segment and segment 1 that of its third
+    stale[0] = expected[first_word + 3 * length - 1];
+    stale[1] = expected[first_word + 2 * length - 1];
+    for (int k = 0; k < 3 * length; k++)
+      expected[replay_word + 3 * length + k] = stale[(k / length) % 2];
+
+    // source after a functional core reset, the output held after its first segment
+    if (symbol_set[source] != cfg_loaded_set)
+      configure(symbol_set[source], 1'b1);
+    word_next = first_word;
+    word_stop = replay_word + 3 * length;
+    words_on = 1'b1;
+    word_allow = first_word + length;
+    driver_active = 1'b1;
+    last_progress_cycle = core_cycle;
+    traced_core_reset(first_column, 1'b0);
+    for (int c = first_column + 1; c < first_column + 3 * length; c++)
+      offer_column(c);
+    park();
+    repeat (PASS_CYCLES)
+      wait_core_slot();
+
+    // replay, each second sweep waiting for the output of the segment two before
+    load_in_test_mode(replay_column, length);
+    word_allow = first_word + 2 * length;
+    wait (word_next == word_allow);
+    repeat (PASS_CYCLES)
+      wait_core_slot();
+    load_in_test_mode(replay_column + length, length);
+    word_allow = -1;
+    for (int c = replay_column + 2 * length; c < replay_column + 3 * length; c++)
+      offer_column(c);
+    park();
+    driver_active = 1'b0;
+    wait (word_next >= word_stop);
+    repeat (PASS_CYCLES)
+      wait_core_slot();
+
+    // a symbol in test mode after a core reset in test mode
+    test_mode = 1'b1;
+    word_next = replay_word + 3 * length;
+    word_stop = replay_word + 6 * length;
+    driver_active = 1'b1;
+    traced_core_reset(replay_column + 3 * length, 1'b1);
+    for (int c = replay_column + 3 * length + 1; c < replay_column + 6 * length; c++)
+      offer_column(c);
+    park();
+    driver_active = 1'b0;
+    wait (word_next >= word_stop);
+    check_counts(0, 0, 1, 32'd0, ALL_BITS, "after a symbol in test mode");
+    test_mode = 1'b0;
+
+    // a one-segment symbol of pilots for each parity
+    ahb_acquire();
+    op_clear();
+    op_write_reg(REG_CTRL, 32'd0);
+    op_write_reg(REG_SEG_LEN, PILOT_CARRIERS);
+    op_write_reg(REG_SEG_LAST_LEN, PILOT_CARRIERS);
+    op_write_reg(REG_SEG_COUNT, 32'd1);
+    op_write_reg(REG_CTRL, 32'd1);
+    ahb_context = "one segment of pilots";
+    ahb_run();
+    ahb_release();
+    cfg_loaded_set = -1;
+    repeat (ENABLE_SETTLE_CYCLES)
+      wait_core_slot();
+    pilots_with_test_mode(replay_column + 6 * length, replay_word + 6 * length);
+    pilots_with_test_mode(replay_column + 6 * length + PILOT_CARRIERS, replay_word + 6 * length + PILOT_CARRIERS);
+
+    // the core's view of the fabric reset, then a symbol in functional mode
+    fabric_reset_cut(1'b0);
+    fabric_reset_cut(1'b1);
+    stream_symbol(0);
+    settle_and_check_quiet(500);
+  endtask
+
   task automatic test_reset_fabric();
     int target;
     int following;
@@ -1693,7 +2007,10 @@ module tb_bazarduzu_icic;
       "sync": test_sync();
       "config": test_case_plain();
       "extremes": test_case_plain();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_scan_mode();
+      end
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
       default: fail($sformatf("unknown test %s", test_name));
