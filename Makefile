@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all handoff signoff own_utilization own_clock own_eco own_eco_changes synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all handoff signoff own_base own_utilization own_clock own_eco own_eco_changes synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -91,15 +91,22 @@ own_eco: $(ECO_OWN_DIR)/cases.done
 	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || failed=1; \
 	done; exit $$failed
 
-# sign-off of the layout, then the own checks on its parasitics
-# the own checks all run, so that every miss is printed, and the target
-# fails if any of them failed
+# own checks of the base, on the parasitics of its sign-off
+.PHONY: own_base
+own_base:
+	failed=0; for check in own_scan own_reset own_utilization own_power own_clock own_loop; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; exit $$failed
+
+# sign-off of both revisions, then the own checks of each on its parasitics
+# every step runs, so that each miss is printed, and the target fails if
+# any of them failed; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_DIR := build/signoff/bazarduzu_icic
+SIGNOFF_FLAGS ?=
 signoff: all
-	signoff run signoff/bazarduzu_icic.toml -j $(THREADS) --out $(SIGNOFF_DIR)
-	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)_eco
-	failed=0; for check in own_scan own_reset own_utilization own_power own_clock; do \
-	  $(MAKE) --no-print-directory $$check OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
-	done; \
+	failed=0; \
+	signoff run signoff/bazarduzu_icic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || failed=1; \
+	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_eco || failed=1; \
+	$(MAKE) --no-print-directory own_base OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
 	exit $$failed
