@@ -148,6 +148,36 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS
+   * - place_o52
+     - 09440ab
+     - dcd3ee4
+     - final
+     - +0.93
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - 2,579,067 (60,623 placed, 52.1%)
+   * - signoff_o52_run1
+     - 09440ab
+     - dcd3ee4
+     - sign-off
+     - +0.937
+     -  
+     - +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS; own clock check failed (branch 3 memory clock lead)
+   * - signoff_o52_run2
+     - 09440ab
+     - c8cd97c
+     - sign-off
+     - +0.866
+     -  
+     - +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS; own checks pass
 
 Records:
 
@@ -159,3 +189,4 @@ Records:
 * RTL freeze
 * Own checks on the signed-off base
 * Decision-gate ECO
+* Base on the outline at 52%
