@@ -135,8 +135,8 @@ Rows R18 to R22 come from a second reading of the plan.
      - minor
      - The weak-carrier flag joins the registered table select that already
        forces S = 0.
-     - ECO layout: 217 instances added, none moved (frozen check of the
-       ECO sign-off)
+     - ECO layout on the 52% base: 198 instances added, 42 removed, none
+       moved (``own_eco_changes``; frozen check of ``signoff_eco_o52``)
    * - R16
      - A 150 um bound between the loop and the decision memory pins cannot
        hold, since the pins spread over 400 um.
@@ -182,9 +182,10 @@ Rows R18 to R22 come from a second reading of the plan.
      - serious
      - The leaves that drive the configuration copies hold at most 6 sinks,
        with at least 10 such leaves on ``core_clk`` and 5 on ``fabric_clk``.
-     - not built as a rule of the tree: the ECO's 33 flops found free
-       places on existing always-on leaves of the frozen tree, and the
-       ECO sign-off's clocks and electrical checks passed
+     - closed without the rule: the tree was not built with reserved
+       places, but the ECO's 33 flops found free places on always-on
+       leaves of the frozen tree within the fanout limit of 8, and the
+       clocks, electrical and frozen checks of ``signoff_eco_o52`` passed
    * - R22
      - With the receivers reset by the sender's reset, a reset that fell
        just before a receiving edge could reach the event flop one cycle
@@ -195,3 +196,46 @@ Rows R18 to R22 come from a second reading of the plan.
        the reset is always seen first. Receivers are reset only by their own
        domain's reset.
      - ``+test=reset_both`` at several offsets to the fabric clock
+
+Decision-gate ECO
+-----------------
+
+The first build of the ECO left weaknesses of its own. The table gives the
+state of each on the base of the 52% outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - weakness
+     - state
+     - covered by
+   * - The 24 new core flops joined one core chain and the 9 fabric flops
+       chain 7, and no scan shift was simulated on the ECO netlist.
+     - closed
+     - Each new flop joins the chain nearest to it: chains 0 to 5 hold
+       1,180 flops, chain 6 1,178 and chain 7 137. ``own_scan`` on the ECO
+       netlist (``make own_eco``) shifts every chain exactly.
+   * - 43 base gates left without loads stayed in the layout.
+     - closed
+     - The ECO removes them (42 on this base) and counts them:
+       ``own_eco_changes`` finds 198 added, 42 removed, none moved, 240
+       against the limit of 300.
+   * - To balance the chains, three flops link to a chain whose nearest
+       register is 652 to 1,037 um away.
+     - open
+     - The shift mode's setup and hold in ``signoff_eco_o52`` pass.
+   * - The 8 flops of the third threshold copy sit on clock leaves 550 to
+       720 um from their logic, since the frozen tree had no closer place.
+     - open
+     - Setup and hold in ``signoff_eco_o52`` pass.
+   * - The four-state reset check runs the patched RTL with the gate off,
+       since its bench does not write DECISION_GATE.
+     - open
+     - Not covered by the four-state check. The patched bench reads
+       DECISION_GATE as 0 after each fabric reset (``+test=reset_fabric``)
+       and unchanged after a core reset.
+   * - The cone matcher works from random patterns.
+     - standing
+     - Only the proof vouches for the result: eqcheck of every ECO layout
+       against the patched RTL (``make eco``).

@@ -1,11 +1,36 @@
 Integration notes
 =================
 
-Bazarduzu-ICIC is delivered as a hard block with its GDS, abstract LEF,
-Liberty timing views at the slow and fast corners, SPEF, netlist and
-constraints. ``make handoff`` writes them into ``build/pnr/handoff``. This
-page gives what the chip needs beyond the ports and registers of the
-interface description.
+Bazarduzu-ICIC is delivered as a hard block in two revisions. The base
+revision is the frozen RTL as signed off. The decision-gate revision is the
+same layout after a functional ECO that makes DECISION_GATE a working
+register. Both have the same outline, pins, supplies and port budgets, and
+the chip takes either one. Each comes with its GDS, abstract LEF, Liberty
+timing views at the slow and fast corners, SPEF, netlist and constraints.
+``make handoff`` writes the base's views into ``build/pnr/handoff`` and the
+decision-gate revision's into ``build/eco/pnr/handoff``. This page gives
+what the chip needs beyond the ports and registers of the interface
+description.
+
+Revisions
+---------
+
+================= =========================================================
+revision          differences
+================= =========================================================
+base              DECISION_GATE (0x024) is reserved and reads 0
+decision gate     DECISION_GATE is read-write: [7:0] THRESHOLD, [8] ENABLE.
+                  With ENABLE at 1, a data or auxiliary carrier whose
+                  channel power W is below THRESHOLD x 256 feeds back zero.
+                  Like the segment registers it can be written only while
+                  CTRL.ENABLE is 0, and takes effect from the next symbol.
+                  With DECISION_GATE at its reset value of 0 the output
+                  equals the base's.
+================= =========================================================
+
+The ports, their budgets and the scan ports are the same in both. The
+decision-gate revision's constraints come from its patched copy and differ
+only in the crossing of the new configuration register.
 
 Views
 -----

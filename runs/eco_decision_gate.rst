@@ -45,3 +45,43 @@ but ``record``, frozen included, and a run of the decks alone
 The record row was missing because neither run had ``--record``; a short
 run with ``--record`` (``eco_record``) wrote it. No single whole run has
 given SIGNOFF PASS on the ECO yet, so signoff/pending keeps a row for it.
+
+On the 52% base
+---------------
+
+``make eco`` rebuilt the ECO on the base of ``signoff_o52_run2`` (flow
+c8cd97c). Two changes to the ECO script came with it: the base gates that
+the patch leaves without loads are removed, and each new flop joins the
+scan chain nearest to it, taking the shorter chains first.
+
+=================================== ======================================
+figure                              value
+=================================== ======================================
+instances added                     198, of which 33 flops
+instances removed                   42 base gates without loads
+instances moved or resized          0, 0
+changes against the limit of 300    240 (``own_eco_changes``)
+scan chains                         1,180 x 6, 1,178, 137 (fabric_clk)
+equivalence with the patched RTL    proved
+=================================== ======================================
+
+``signoff_eco_o52`` is the whole sign-off of this layout
+(``signoff/bazarduzu_icic_eco.toml``, both modes, all three corners, with
+``--record``):
+
+.. code-block:: none
+
+   PASS  frozen       5 of 5 items passed
+         note: clock_tree: frozen.except allows 33 changes
+         note: placement: frozen.except allows 42 changes
+   PASS  slack        36 of 36 items passed
+   PASS  drc          8 of 8 items passed
+   PASS  lvs          12 of 12 items passed
+   figures: synth_cells=51427 die_area_um2=5.0062e+06 cell_area_um2=1.0503e+06
+     power_mw=117.2 setup_slack_ns=0.86384 hold_slack_ns=0.12446
+   SIGNOFF PASS bazarduzu_icic_eco: 30 passed; not applicable: rebuilt,
+     levels, faults, record
+
+The 33 clock-tree changes are the new flops joining existing always-on
+leaves; the 42 placement changes are the removed gates. The pending row of
+the ECO is removed.
