@@ -51,7 +51,10 @@ file                                  contents
 ===================================== ============================================
 
 Each timing view is written in a session with its corner alone, so that the
-fast view carries the fast clock-to-output.
+fast view carries the fast clock-to-output, and from a copy of the SDC
+without its driving cells, which the chip gives itself. The views leave
+out the block's path exceptions with -through or -to, so they are tighter
+than the block.
 
 Clocks and resets
 -----------------
@@ -60,8 +63,21 @@ Clocks and resets
 ``fabric_clk`` (50 MHz) on the east edge. They are asynchronous to each
 other. In scan shift both run at 20 MHz. The block's port budgets count from
 the mean clock arrival at its registers, which the chip's clock tree must
-balance against its own: the mean insertion delay at the slow corner is
-about 1.8 ns for ``core_clk`` and 0.55 ns for ``fabric_clk``.
+balance against its own. The mean insertion delays, from the sign-off of
+each revision, are:
+
+============ ============= ============= ============= =============
+corner       core_clk,     fabric_clk,   core_clk,     fabric_clk,
+             base          base          decision gate decision gate
+============ ============= ============= ============= =============
+slow         1.776 ns      0.638 ns      1.777 ns      0.641 ns
+typical      1.126 ns      0.404 ns      1.127 ns      0.405 ns
+fast         0.760 ns      0.277 ns      0.761 ns      0.278 ns
+============ ============= ============= ============= =============
+
+The spread of ``core_clk`` over its registers is 0.46 ns at the slow
+corner. The SRAM clocks are tapped 0.83 to 0.96 ns ahead of their input
+registers there.
 
 ``core_rst_n`` may be asserted at any time and is released through the
 block's own synchronizer. ``ahb_hresetn`` must be released synchronously to
@@ -92,22 +108,53 @@ TopMetal2 is expected to carry horizontal VDD and VSS straps, a pair every
 of pitches and each VSS strap half a pitch above it, with a via stack at
 every crossing of the same net. The sign-off's static drop is computed with
 these crossings as the feed points (``signoff/power_sources.toml``, written
-by ``scripts/power_sources.py``). The block takes the whole budget of 3% per
-rail for itself, so a chip grid that adds its own drop must leave the block
-a share of it.
+by ``scripts/power_sources.py``): 450 points on VDD and 425 on VSS.
+
+============== ================ ================ =========================
+rail           base             decision gate    left to the chip's grid
+============== ================ ================ =========================
+VDD            0.20% (2.45 mV)  0.20% (2.45 mV)  2.80% of the 3% budget
+VSS            0.17% (1.98 mV)  0.17% (1.98 mV)  2.83% of the 3% budget
+============== ================ ================ =========================
+
+A chip grid with fewer straps, or one that feeds the block elsewhere, must
+recompute the block's share.
 
 Test
 ----
 
-Scan has 8 chains. Chains 0 to 5 hold 1,177 flops each and chain 6 1,172,
-all on ``core_clk``; chain 7 holds 128 flops on ``fabric_clk``. A chain's
-input is ``scan_in[i]`` and its output ``scan_out[i]``. In shift mode
-``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses the reset
-synchronizers and deselects the SRAMs; the SRAMs have no BIST connection.
+Scan has 8 chains. A chain's input is ``scan_in[i]`` and its output
+``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and chain 7 on
+``fabric_clk``.
+
+========= ============= ==============
+chain     base          decision gate
+========= ============= ==============
+0 to 5    1,177 each    1,180 each
+6         1,172         1,178
+7         128           137
+========= ============= ==============
+
+In shift mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses
+the reset synchronizers and deselects the SRAMs; the SRAMs have no BIST
+connection.
 
 Power
 -----
 
-On the workload of the testbench the sign-off measures about 117 mW at the
-typical corner, SRAMs included. Standard-cell power is 85.3 mW at full load
-and 2.9 mW while the block waits between symbols.
+The sign-off measures on the testbench's workload, at the typical corner:
+
+=============================== ============== ==============
+figure                          base           decision gate
+=============================== ============== ==============
+total, SRAMs included           117.0 mW       117.2 mW
+SRAMs (kit's typical view)      33.6 mW        33.6 mW
+standard cells at full load     85.09 mW       84.98 mW
+standard cells while idle       2.94 mW        3.10 mW
+idle share (limit 15%)          3.5%           3.7%
+=============================== ============== ==============
+
+The standard-cell figures come from the project's own check on zero-delay
+activity of the final netlist, with the decision gate enabled in the second
+revision. Every figure is an estimate, since it rests on the typical corner
+alone and the SRAM figure on the kit's typical view.

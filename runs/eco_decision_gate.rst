@@ -85,3 +85,26 @@ equivalence with the patched RTL    proved
 The 33 clock-tree changes are the new flops joining existing always-on
 leaves; the 42 placement changes are the removed gates. The pending row of
 the ECO is removed.
+
+``make own_eco`` on the parasitics of ``signoff_eco_o52`` passed every
+check:
+
+================= ======== ==========================================================
+check             verdict  figures
+================= ======== ==========================================================
+changed instances pass     240 against 300 (198 added, 42 removed, none moved)
+scan shift        pass     8 chains, 8,395 scan flops, each output exact
+reset unknowns    pass     patched RTL, no control output unknown after reset
+utilization       pass     52.25% of the core, against 52 +- 1%
+idle power        pass     3.10 mW idle against 84.98 mW at full load (3.7%), with
+                           the gate enabled at THRESHOLD 32 in every set
+clock arrivals    pass     memory clocks 0.828 to 0.957 ns ahead of their input
+                           registers at the slow corner
+decision loop     pass     +0.906 ns at the slow corner
+================= ======== ==========================================================
+
+The idle and workload runs leave the gate off, so the power check runs
+copies of their cases with ENABLE and THRESHOLD 32 in every configuration
+set, with the expected words from the patched model
+(``scripts/gate_cases.py``). THRESHOLD 32 changes 1,109 of the workload's
+11,234 words.
