@@ -103,6 +103,10 @@ clock arrivals    pass     memory clocks 0.828 to 0.957 ns ahead of their input
 decision loop     pass     +0.906 ns at the slow corner
 ================= ======== ==========================================================
 
+The count of changed instances (``scripts/eco_changes.py``) was seen to
+fail with a limit of 10, on a copy of the DEF with 120 cells moved by
+0.48 um (363 changes), and on a truncated DEF.
+
 The idle and workload runs leave the gate off, so the power check runs
 copies of their cases with ENABLE and THRESHOLD 32 in every configuration
 set, with the expected words from the patched model

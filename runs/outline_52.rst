@@ -27,7 +27,10 @@ The whole sign-off (both modes, all three corners, ``--record``) passed:
    SIGNOFF PASS bazarduzu_icic: 29 passed; not applicable: frozen, rebuilt,
      levels, faults, record
 
-The own checks on its parasitics passed but one. The two bank clocks of
+The utilization check, now two-sided at 52% within one point and measured
+on the final layout, failed on the first outline's layout (50.30%) and
+passed on this one (52.08%). The other own checks on the run's parasitics
+passed but one. The two bank clocks of
 branch 3 led their registers by too little at the slow corner:
 
 .. code-block:: none
@@ -61,6 +64,10 @@ again, with ``--record``:
      power_mw=117.02 setup_slack_ns=0.86622 hold_slack_ns=0.12442
    SIGNOFF PASS bazarduzu_icic: 29 passed; not applicable: frozen, rebuilt,
      levels, faults, record
+
+The decision loop's slack is a new own check (``scripts/loop_slack.tcl``).
+It failed as it should on an SDC that cuts the loop registers ("no path")
+and on parasitics of another layout.
 
 ``make own_base`` on its parasitics passed every check:
 

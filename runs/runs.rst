@@ -178,6 +178,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS; own checks pass
+   * - signoff_eco_o52
+     - 09440ab with the ECO patch
+     - 6fc7ada
+     - sign-off
+     - +0.864
+     -  
+     - +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS; own checks pass
 
 Records:
 
