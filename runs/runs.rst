@@ -188,6 +188,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS; own checks pass
+   * - release_run
+     - 09440ab and the ECO patch
+     - a1f975f
+     - make signoff, clean checkout
+     - +0.866, +0.864
+     -  
+     - +0.124, +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS both; own checks pass; 88 minutes
 
 Records:
 
@@ -200,3 +210,4 @@ Records:
 * Own checks on the signed-off base
 * Decision-gate ECO
 * Base on the outline at 52%
+* Release run
