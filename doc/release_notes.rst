@@ -47,10 +47,12 @@ idle share of cell power (estimate)   3.5%               3.7%
 changed instances of the ECO          none               240 of 300
 ===================================== ================== ==================
 
-Open items
-----------
+Release bars
+------------
 
-None. ``signoff/pending`` is empty.
+``signoff run --release`` passed on both configurations: the base with 29
+checks and the decision-gate revision with 30 (``release_run`` record). No
+item is open, and ``signoff/pending`` is empty.
 
 Known weaknesses
 ----------------

@@ -52,4 +52,13 @@ changed instances               none               240 of 300
 After it, ``signoff run --release`` ran on both configurations in the same
 checkout (``release_base``, ``release_eco``).
 
-RELEASE_BARS
+================================= =====================================================
+configuration                     ``signoff run --release``
+================================= =====================================================
+base (``release_base``)           SIGNOFF PASS, 29 passed, 807 s
+decision gate (``release_eco``)   SIGNOFF PASS, 30 passed, 791 s
+================================= =====================================================
+
+At a release of over 10,000 cells the command leaves out the kit's extra
+DRC rules and the density check, and says so in a note. The whole runs of
+``release_run`` ran the extra rules, and passed them.
