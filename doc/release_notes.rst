@@ -4,9 +4,9 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds these notes. It differs from commit
-a1f975f, on which the release run was made, only in documents and run
-records. It delivers Bazarduzu-ICIC as a hard
+Release 1.0 is commit 2ba8840. It differs from commit a1f975f, on which
+the release run was made, only in documents and run records, and the
+landing checks passed on a clean checkout of it. It delivers Bazarduzu-ICIC as a hard
 block in IHP SG13G2 in two revisions, each with its GDS, abstract LEF,
 Liberty views at the slow and fast corners, SPEF, netlist without fill and
 the constraints of both modes (``make handoff``).
