@@ -38,6 +38,11 @@ equivalence-place: $(EQ_PLACE_PASS)
 own_utilization:
 	python3 scripts/placed_utilization.py --def $(OWN_DEF) --lef $(OWN_LEF)
 
+.PHONY: own_spares
+own_spares:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/spare_cells.py --def $(OWN_DEF) --lef $(OWN_LEF) --list $(OWN_DIR)/spare_flops.txt
+
 # decision loop at the slow corner; the ECO revision names its own netlist,
 # parasitics and SDC through these variables
 .PHONY: own_loop
@@ -94,7 +99,7 @@ own_eco: $(ECO_OWN_DIR)/cases.done
 # own checks of the base, on the parasitics of its sign-off
 .PHONY: own_base
 own_base:
-	failed=0; for check in own_scan own_reset own_utilization own_power own_clock own_loop; do \
+	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
 

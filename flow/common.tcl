@@ -167,3 +167,91 @@ proc report_memory_clock_leads {stage} {
       [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $::sram_clock_advance]
   }
 }
+
+# reset trees
+# the core reset leaves its synchronizer through the test bypass mux, and
+# the fabric reset enters at ahb_hresetn through its port buffer; each tree
+# starts on the output net of that mux or buffer
+proc reset_roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_core_reset\.stage\[1\]} [string map {\\ {}} [$inst getName]]]} continue
+    foreach iterm [lindex [reset_cone [[$inst findITerm Q] getNet]] 1] {
+      set load [$iterm getInst]
+      if {![is_register $load]} {
+        dict lappend roots core [[$load getFirstOutput] getNet]
+      }
+    }
+  }
+  foreach iterm [[[$block findBTerm ahb_hresetn] getNet] getITerms] {
+    if {[is_buffer [$iterm getInst]]} {
+      dict lappend roots fabric [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  dict for {name nets} $roots {
+    if {[llength $nets] != 1} {
+      error "reset: [llength $nets] roots of the $name reset"
+    }
+  }
+  if {[lsort [dict keys $roots]] ne {core fabric}} {
+    error "reset: found the roots [dict keys $roots], not core and fabric"
+  }
+  return $roots
+}
+
+# buffers and loads below a reset net
+proc reset_cone {net} {
+  set buffers {}
+  set sinks {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_inv_} $master]} {
+        error "reset: inverter [$inst getName] below [$net getName]"
+      }
+      if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+        lappend buffers $inst
+        lappend front [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $buffers $sinks
+}
+
+# insertion delay from the root's driver and recovery and removal slack at
+# the reset pins; the release is the rising edge
+proc report_reset_trees {stage} {
+  dict for {name root} [reset_roots] {
+    lassign [reset_cone $root] buffers sinks
+    set driver [net_driver $root]
+    set root_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set root_late [get_property $root_pin arrival_max_rise]
+    set root_early [get_property $root_pin arrival_min_rise]
+    set late 0.0
+    set early 1e9
+    set recovery 1e9
+    set removal 1e9
+    set pins {}
+    foreach iterm $sinks {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend pins $pin
+      set late [expr {max($late, [get_property $pin arrival_max_rise] - $root_late)}]
+      set early [expr {min($early, [get_property $pin arrival_min_rise] - $root_early)}]
+      set recovery [expr {min($recovery, [get_property $pin slack_max])}]
+      set removal [expr {min($removal, [get_property $pin slack_min])}]
+    }
+    puts [format "%s: %s reset, %d pins behind %d buffers, insertion %.3f ns late, %.3f ns early, recovery slack %.3f ns, removal slack %.3f ns" \
+      $stage $name [llength $sinks] [llength $buffers] $late $early $recovery $removal]
+    if {$name eq "core"} {
+      report_checks -path_delay max -corner slow -to $pins -format full
+      report_checks -path_delay min -corner fast -to $pins -format full
+    }
+  }
+}

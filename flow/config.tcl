@@ -91,8 +91,44 @@ set hold_margin 0.1
 # the slow corner's wires have 12% more capacitance than the extraction
 set setup_margin 0.1
 
+# reset trees
+# leaves keep one of their eight places free for a spare flop. A buffer
+# drives at most a quarter of its Liberty capacitance limit, which holds
+# its output slew near 0.45 ns at the slow corner, since repair may not
+# restring the tree; wires are priced at the platform's signal estimate.
+set reset_leaf_size 7
+set reset_fanout 8
+set reset_buffer_loads {sg13g2_buf_1 0.075 sg13g2_buf_2 0.15 sg13g2_buf_4 0.3 sg13g2_buf_8 0.6 sg13g2_buf_16 1.2}
+set reset_pin_load 0.005
+set wire_capacitance 1.73e-4
+
+# spare clusters
+# A cluster holds 192 um2. Below the 53% ceiling, the base's 52.2% and
+# 0.1 point for each of two ECOs leave 0.6 point, 30,000 um2 of the
+# 4.95 mm2 core, for about 150 clusters. The rows cover 3.2 mm2, so a
+# pitch p gives some 3.2e6 / p^2 clusters, and a few more along the
+# macros: 200 um gives about a hundred (0.4 point), 100 um some 350,
+# which is past 53%. Every input is tied, the flop's RESET_B high.
+set spare_pitch 200.0
+set spare_tie_fanout 8
+set spare_cells {
+  inv_0 sg13g2_inv_1 {A 0}
+  inv_1 sg13g2_inv_1 {A 0}
+  buf sg13g2_buf_2 {A 0}
+  delay sg13g2_dlygate4sd3_1 {A 0}
+  nand2 sg13g2_nand2_1 {A 1 B 1}
+  nor2 sg13g2_nor2_1 {A 0 B 0}
+  a21oi sg13g2_a21oi_1 {A1 1 A2 1 B1 1}
+  o21ai sg13g2_o21ai_1 {A1 0 A2 0 B1 0}
+  mux2 sg13g2_mux2_1 {A0 0 A1 0 S 0}
+  xor2 sg13g2_xor2_1 {A 1 B 1}
+  flop sg13g2_sdfrbp_1 {CLK 0 D 0 SCD 0 SCE 0 RESET_B 1}
+}
+set spare_rows 3
+
 # clock tree
-set cts_cluster_size 8
+# leaves of seven keep a place on each for a spare flop
+set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16

@@ -133,10 +133,11 @@ proc remove_unloaded_clock_buffers {} {
 }
 
 # room on a clock net
-# the kit's fanout limit of 8 binds clock buffers too, so a gate or a memory
-# tap moves only onto a tree net that has a free load
+# the kit's fanout limit of 8 binds clock buffers too, and every net keeps
+# one place free for a spare flop, so a gate or a memory tap moves only
+# onto a tree net that has two
 proc clock_net_room {net} {
-  expr {[llength [$net getITerms]] - 1 < $::clock_fanout_limit}
+  expr {[llength [$net getITerms]] - 1 < $::clock_fanout_limit - 1}
 }
 
 # gates early, their registers late
@@ -241,6 +242,35 @@ detailed_placement
 check_placement
 
 report_stage cts
+report_reset_trees cts
+
+# loads on the tree's leaves
+# a leaf is a clock net, driven by a buffer or a clock gate, that reaches
+# register or memory clock pins
+set leaves 0
+set most 0
+set fullest ""
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {_buf_|gcp} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^([AB]_)?CLK$} [[$iterm getMTerm] getName]]} {
+      incr sinks
+    }
+  }
+  if {!$sinks} continue
+  incr leaves
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads > $most} {
+    set most $loads
+    set fullest [$net getName]
+  }
+}
+puts "cts: $leaves leaf nets, at most $most loads (on $fullest), limit [expr {$clock_fanout_limit - 1}]"
+if {$most > $clock_fanout_limit - 1} {
+  error "cts: $fullest has $most loads, which leaves no place for a spare flop"
+}
 
 # supplies of the cells added since the floorplan
 global_connect

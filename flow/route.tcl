@@ -57,6 +57,7 @@ set router_violations [detailed_route_num_drvs]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage route
 report_memory_clock_leads route
+report_reset_trees route
 
 # supplies of the cells added since the floorplan
 global_connect

@@ -31,6 +31,9 @@ UNIT_ORDER = ["regeneration products", "branch capture, bank pins, transport", "
 
 # cells added after synthesis, by the name the layout steps give them
 ADDED = [
+    ("spare cells: gates and flops", r"spare_\d+_(?!tie)"),
+    ("spare cells: their tie cells", r"spare_\d+_tie"),
+    ("reset tree buffers", r"reset_tree_(core|fabric)_\d+_\d+$"),
     ("clock tree buffers", r"clkbuf_|memory_clock_\d+$|gate_delay_\d+$"),
     ("hold repair: buffers and delay cells", r"hold\d+$"),
     ("timing repair: rebuffering, remapped gates", r"rebuffer\d+$|remap\d+$"),
@@ -300,7 +303,9 @@ def main():
     step_rows += [("placed standard cells", f"{final_cells:,}", f"{final_area:,.0f}"),
                   ("fill (left out)", f"{placed['fill']:,}", "")]
     scan_area = synth_area + steps["scan flop swap"][1]
-    repair_share = 100.0 * (final_area - scan_area) / scan_area
+    spare_cells = sum(steps[label][0] for label in steps if label.startswith("spare cells"))
+    spare_area = sum(steps[label][1] for label in steps if label.startswith("spare cells"))
+    repair_share = 100.0 * (final_area - spare_area - scan_area) / scan_area
 
     # block of the specification
     def paragraph(text):
@@ -316,15 +321,15 @@ def main():
         "the buffers that hold ``scan_out`` low until the chains are stitched.")
     lines += table(("unit", "cells", "registers", "area (um2)"), unit_rows) + [""]
     lines += paragraph(
-        "Scan, the clock tree and repair then change the netlist as follows. The scan swap and the "
-        "sizing change the area but not the count. Cells are matched by instance name, and added "
-        "cells are sorted by the names that the layout steps give them.")
+        "Scan, the spare cells, the clock and reset trees and repair then change the netlist as follows. "
+        "The scan swap and the sizing change the area but not the count. Cells are matched by instance "
+        "name, and added cells are sorted by the names that the layout steps give them.")
     lines += table(("step", "cells", "area (um2)"), step_rows) + [""]
     lines += paragraph(
         f"The final DEF places {final_cells:,} standard cells, exactly the sum above, "
         f"{final_cells / arguments.planned_cells:.2f} times the planned {arguments.planned_cells:,}. "
-        f"The clock tree and repair add {repair_share:.1f}% to the cell area of the scan netlist "
-        f"({scan_area:,.0f} um2).")
+        f"The clock and reset trees and repair add {repair_share:.1f}% to the cell area of the scan netlist "
+        f"({scan_area:,.0f} um2)" + (f", and the {spare_cells:,} spare cells add {spare_area:,.0f} um2." if spare_cells else "."))
     lines.append(END)
     block = "\n".join(lines) + "\n"
 

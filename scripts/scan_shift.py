@@ -104,7 +104,16 @@ def trace_chains(netlist, directions, chain_count):
                 raise NetlistError(f"chain {index}: {name} has no Q connection")
         chains.append((flops, inversions % 2))
     scan_flops = {name for name, (cell, pins) in netlist.instances.items() if "SCD" in pins}
-    missing = scan_flops - seen
+
+    # unused spare flops have their clock on a tie cell and belong to no chain
+    def tied(net):
+        drivers = [inst for inst, pin in netlist.pins_on_net.get(net, [])
+                   if is_output(directions, netlist.instances[inst][0], pin)]
+        return len(drivers) == 1 and re.match(r"sg13g2_tie(lo|hi)$", netlist.instances[drivers[0]][0])
+    unclocked = {name for name in scan_flops - seen if tied(netlist.instances[name][1].get("CLK"))}
+    if unclocked:
+        print(f"scan shift: {len(unclocked)} flops with a tied-off clock belong to no chain, such as {sorted(unclocked)[0]}")
+    missing = scan_flops - seen - unclocked
     if missing:
         raise NetlistError(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     return chains
