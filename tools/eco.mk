@@ -1,12 +1,12 @@
-# decision gate ECO on a routed layout
+# decision gate ECO on the routed weight revision
 # Synthesis runs from inside the patched copy, so that tools/synth.tcl reads
 # the copy's constraints, which time the new registers' crossing.
 .PHONY: eco eco-source eco-synth eco-cones eco-layout eco-eqcheck eco-handoff
 
 ECO_DIR := build/eco
-ECO_BASE ?= build/pnr
+ECO_BASE := build/metal/pnr
 ECO_THREADS := 4
-ECO_PATCH := eco/decision_gate.patch
+ECO_PATCHES := eco/weight_resolution.patch eco/decision_gate.patch
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PARTS := rtl tb model tests constraints doc
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
@@ -21,19 +21,20 @@ eco-eqcheck: $(ECO_DIR)/eq/eqcheck.pass
 eco-handoff: $(ECO_DIR)/pnr/handoff.done
 
 # patched copy
-# The gate case is written again by the patched generator and must come out
-# as the patch has it.
-ECO_SOURCE_FILES := $(ECO_PATCH) $(shell find $(ECO_PARTS) -type f -not -path '*/__pycache__/*' | sort)
-ECO_SOURCE_COMMAND := cp -r $(ECO_PARTS) $(ECO_SOURCE) && patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+# The decision gate stacks on the weight revision, so both patches apply in
+# turn. Every case of the copy is written again by the patched generator and
+# must come out as the patches have it.
+ECO_SOURCE_FILES := $(ECO_PATCHES) $(shell find $(ECO_PARTS) -type f -not -path '*/__pycache__/*' | sort)
+ECO_SOURCE_COMMAND := cp -r $(ECO_PARTS) $(ECO_SOURCE) $(foreach patch,$(ECO_PATCHES),&& patch -p1 -d $(ECO_SOURCE) < $(patch))
 $(eval $(call content_stamp,$(ECO_DIR)/source.sha256,$(ECO_SOURCE_FILES),$(ECO_SOURCE_COMMAND),))
 
 $(ECO_SOURCE)/source.done: $(ECO_DIR)/source.sha256
-	rm -rf $(ECO_SOURCE) $(ECO_DIR)/gate_case
+	rm -rf $(ECO_SOURCE) $(ECO_DIR)/cases
 	mkdir -p $(ECO_SOURCE)
-	$(ECO_SOURCE_COMMAND) > $(ECO_DIR)/patch.log
-	cp -r $(ECO_SOURCE)/tests/cases/gate $(ECO_DIR)/gate_case
-	cd $(ECO_SOURCE) && python3 model/make_cases.py gate
-	diff -r $(ECO_DIR)/gate_case $(ECO_SOURCE)/tests/cases/gate
+	($(ECO_SOURCE_COMMAND)) > $(ECO_DIR)/patch.log
+	cp -r $(ECO_SOURCE)/tests/cases $(ECO_DIR)/cases
+	cd $(ECO_SOURCE) && python3 model/make_cases.py
+	diff -r $(ECO_DIR)/cases $(ECO_SOURCE)/tests/cases
 	cp $< $@
 
 # synthesis of the patched RTL
@@ -46,10 +47,11 @@ $(ECO_SYNTH_DIR)/bazarduzu_icic.v: $(ECO_SYNTH_DIR)/inputs.sha256
 	($(ECO_SYNTH_COMMAND)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/cell_count.txt
 
-# copy of the base, which the layout starts from and the sign-off compares with
+# copy of the weight revision, which the layout starts from and the sign-off
+# compares with
 ECO_START := $(ECO_DIR)/base
 ECO_START_COMMAND := cp $(addprefix $(ECO_BASE)/5_final.,odb v def) $(ECO_START)
-$(eval $(call content_stamp,$(ECO_START)/inputs.sha256,$(addprefix $(ECO_BASE)/5_final.,odb v def),$(ECO_START_COMMAND),))
+$(eval $(call content_stamp,$(ECO_START)/inputs.sha256,$(addprefix $(ECO_BASE)/5_final.,odb v def),$(ECO_START_COMMAND),$(ECO_BASE)/metal.done))
 
 $(ECO_START)/base.done: $(ECO_START)/inputs.sha256
 	$(ECO_START_COMMAND)
