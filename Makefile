@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all handoff signoff own_base own_utilization own_clock own_eco own_eco_changes synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all handoff signoff own_base own_utilization own_clock own_eco own_eco_changes own_metal own_metal_changes synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -16,8 +16,9 @@ endef
 include tools/flow.mk
 include tools/signoff.mk
 include tools/eco.mk
+include tools/metal.mk
 
-all: synth equivalence gds handoff eco
+all: synth equivalence gds handoff metal eco
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -29,7 +30,7 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
-handoff: $(PNR_DIR)/handoff.done eco-handoff
+handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff
 
 place-check: $(PNR_DIR)/check_place.done
 equivalence-place: $(EQ_PLACE_PASS)
@@ -96,6 +97,30 @@ own_eco: $(ECO_OWN_DIR)/cases.done
 	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || failed=1; \
 	done; exit $$failed
 
+# own checks of the weight revision, on the parasitics of its own sign-off
+# No cell may be added, removed, moved or resized, fill included; the one
+# spare flop that took a register's name is matched by the layout stage's
+# list of renames. Via3 and every layer above it are held.
+METAL_OWN_DIR := $(METAL_DIR)/own
+METAL_PARASITICS ?= build/signoff/bazarduzu_icic_metal/parasitics
+METAL_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+METAL_OWN := OWN_DIR=$(METAL_OWN_DIR) OWN_NETLIST=$(METAL_PNR_DIR)/5_final.v OWN_DEF=$(METAL_PNR_DIR)/5_final.def \
+  OWN_RTL='$(METAL_RTL)' OWN_BENCH='$(METAL_BENCH)' OWN_SDC=$(METAL_SOURCE)/constraints/bazarduzu_icic.sdc \
+  OWN_PARASITICS=$(METAL_PARASITICS) \
+  LOOP_NETLIST=$(METAL_PNR_DIR)/5_final.v LOOP_SDC=$(METAL_SOURCE)/constraints/bazarduzu_icic.sdc
+
+own_metal_changes:
+	@mkdir -p $(METAL_OWN_DIR)
+	python3 scripts/eco_changes.py --base $(METAL_START)/5_final.def --changed $(METAL_PNR_DIR)/5_final.def \
+	  --limit 0 --renamed $$(cat $(METAL_PNR_DIR)/renamed.txt) --list $(METAL_OWN_DIR)/changes.txt
+	python3 scripts/changed_layers.py --base $(METAL_START)/5_final.def --changed $(METAL_PNR_DIR)/5_final.def \
+	  --lef $(OWN_PLATFORM)/lef/sg13g2_tech.lef --held $(METAL_HELD_LAYERS)
+
+own_metal:
+	failed=0; for check in own_metal_changes own_scan own_reset own_utilization own_power own_clock own_loop; do \
+	  $(MAKE) --no-print-directory $$check $(METAL_OWN) || failed=1; \
+	done; exit $$failed
+
 # own checks of the base, on the parasitics of its sign-off
 .PHONY: own_base
 own_base:
@@ -103,7 +128,7 @@ own_base:
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
 
-# sign-off of both revisions, then the own checks of each on its parasitics
+# sign-off of the three databases, then the own checks of each on its parasitics
 # every step runs, so that each miss is printed, and the target fails if
 # any of them failed; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_DIR := build/signoff/bazarduzu_icic
@@ -111,7 +136,9 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	failed=0; \
 	signoff run signoff/bazarduzu_icic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || failed=1; \
+	signoff run signoff/bazarduzu_icic_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_metal || failed=1; \
 	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_eco || failed=1; \
 	$(MAKE) --no-print-directory own_base OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_metal METAL_PARASITICS=$(SIGNOFF_DIR)_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
 	exit $$failed

@@ -2,6 +2,7 @@ import argparse
 import collections
 import hashlib
 import re
+import sys
 
 import numpy as np
 
@@ -252,6 +253,8 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--patch", required=True, help="JSON patch for the layout")
+    parser.add_argument("--expect-none", action="store_true",
+                        help="fail unless the new netlist has no new register and no changed endpoint")
     arguments = parser.parse_args()
 
     library = Library(arguments.liberty)
@@ -320,6 +323,14 @@ def main():
         root, first = base.root(port)
         if differs(port, root):
             changed.append({"net": port, "root": root, "at": list(first) if first else None, "what": f"port {port}"})
+
+    if arguments.expect_none:
+        for name in new_registers:
+            print(f"cone_patch: new register {name}")
+        for item in changed:
+            print(f"cone_patch: changed {item['what']}")
+        print(f"cone_patch: {len(new_registers)} new registers, {len(changed)} changed endpoints")
+        sys.exit(1 if new_registers or changed else 0)
 
     # the cone of each changed endpoint and new register, down to nets the layout has
     cells = {}
@@ -488,7 +499,8 @@ def main():
         if net not in base.driver or net in base.outputs or loads.get(net):
             continue
         name = base.driver[net][0]
-        if name in removed or is_sequential(base.cells[name][0]):
+        # unused spare cells stay for later metal changes
+        if name in removed or is_sequential(base.cells[name][0]) or name.startswith("spare_"):
             continue
         if any(loads.get(output) or output in base.outputs for output in base.outputs_of(name).values()):
             continue

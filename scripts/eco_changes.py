@@ -57,6 +57,8 @@ def main():
                         help="masters that are not counted, such as fill and tap cells (patterns)")
     parser.add_argument("--limit", type=int, default=300)
     parser.add_argument("--list", help="file for the names of the counted instances")
+    parser.add_argument("--renamed", nargs="+", default=[], metavar="OLD=NEW",
+                        help="instances that only took a new name")
     arguments = parser.parse_args()
 
     base_units, base = components(arguments.base)
@@ -68,6 +70,13 @@ def main():
         kept = {name: item for name, item in cells.items()
                 if not any(fnmatch.fnmatchcase(item[0], pattern) for pattern in arguments.leave_out)}
         return kept, len(cells) - len(kept)
+
+    for pair in arguments.renamed:
+        old, _, new = pair.partition("=")
+        if old not in base or new not in changed or new in base:
+            fail(f"rename {pair} does not match the layouts")
+        base[new] = base.pop(old)
+        print(f"eco changes: {old} renamed {new}")
 
     base, base_left = counted(base)
     changed, changed_left = counted(changed)

@@ -181,10 +181,11 @@ def main():
     text = open(log_path).read()
     if result.returncode != 0:
         fail(f"the power run exited with {result.returncode}; see {log_path}")
-    # a few drivers with no wire (unloaded buffers, ties) have no parasitics;
-    # many mean that the SPEF belongs to another layout
+    # a few drivers with no wire (unloaded buffers, ties, unused spares) have
+    # no parasitics; many mean that the SPEF belongs to another layout
     parasitics = re.search(r"Found (\d+) unannotated drivers.*?Found (\d+) partially unannotated drivers", text, re.S)
-    if not parasitics or int(parasitics.group(1)) + int(parasitics.group(2)) > 0.01 * len(netlist.instances):
+    spares = sum(1 for name in netlist.instances if name.startswith("spare_"))
+    if not parasitics or int(parasitics.group(1)) + int(parasitics.group(2)) > 0.01 * len(netlist.instances) + spares:
         fail(f"parasitics missing on {parasitics.groups() if parasitics else 'unknown'} drivers; see {log_path}")
 
     power = {}
