@@ -371,6 +371,7 @@ if {[info exists ::env(METAL_SYNTH)]} {
 set previous_stage [find_inst "$divisor\[10\]\[7\]\$_DFF_PP0_"]
 lassign [mean_place [list $previous_stage [lindex $inverters 0]]] x y
 set flop [take_spare sg13g2_sdfrbp_1 $x $y]
+set spare_name [$flop getName]
 $flop rename [escaped "$divisor\[11\]\[7\]\$_DFF_PP0_"]
 set w7 [output_net $flop Q [escaped "$divisor\[11\]\[7\]"]]
 move_pin $flop D [divisor_net 10 7]
@@ -624,6 +625,10 @@ set wiring_faults [check_wiring -verbose]
 read_constraints 1
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage metal_final
+
+set channel [open $results_dir/renamed.txt w]
+puts $channel "$spare_name=[$flop getName]"
+close $channel
 
 set channel [open $results_dir/metal_changes.txt w]
 foreach change $changes {
