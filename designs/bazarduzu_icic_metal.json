@@ -53,18 +53,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=bubbles +seed=1",
-      "+test=registers",
-      "+test=sync",
-      "+test=config",
-      "+test=extremes",
-      "+test=reset_core +seed=3",
-      "+test=reset_fabric +seed=4",
-      "+test=reset_both +seed=5",
-      "+test=bubbles +case=sync +seed=2",
-      "+test=bubbles +case=config +seed=3"
+      "+test=workload +cases=build/metal/src/tests/cases",
+      "+test=idle +cases=build/metal/src/tests/cases",
+      "+test=bubbles +seed=1 +cases=build/metal/src/tests/cases",
+      "+test=registers +cases=build/metal/src/tests/cases",
+      "+test=sync +cases=build/metal/src/tests/cases",
+      "+test=config +cases=build/metal/src/tests/cases",
+      "+test=extremes +cases=build/metal/src/tests/cases",
+      "+test=reset_core +seed=3 +cases=build/metal/src/tests/cases",
+      "+test=reset_fabric +seed=4 +cases=build/metal/src/tests/cases",
+      "+test=reset_both +seed=5 +cases=build/metal/src/tests/cases",
+      "+test=bubbles +case=sync +seed=2 +cases=build/metal/src/tests/cases",
+      "+test=bubbles +case=config +seed=3 +cases=build/metal/src/tests/cases"
     ]
   },
   "spec": "build/metal/src/doc/specification.rst",
