@@ -361,7 +361,12 @@ def scan_chains(design, library, settings, check):
             clocks[found[1] if found and found[0] == "PIN" else "none"] += 1
         check.expect(set(clocks) == {clock}, f"chain {index} is clocked by {dict(clocks)}, not {clock} alone")
         lengths.append(len(flops))
-    unchained = [name for name, component in components.items() if component["master"] in scan_masters and name not in seen]
+    # unused spare flops have their clock on a tie cell and belong to no chain
+    def tied_clock(name):
+        found = source((name, "CLK"))
+        return found is not None and found[0] != "PIN" and components[found[0]]["master"].startswith("sg13g2_tie")
+    unchained = [name for name, component in components.items()
+                 if component["master"] in scan_masters and name not in seen and not tied_clock(name)]
     check.expect(not unchained, f"{len(unchained)} scan flops are on no chain, such as {unchained[:3]}")
     return f"{len(lengths)} chains of {', '.join(str(length) for length in lengths)} flops"
 
