@@ -106,6 +106,7 @@ METAL_PARASITICS ?= build/signoff/bazarduzu_icic_metal/parasitics
 METAL_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
 METAL_OWN := OWN_DIR=$(METAL_OWN_DIR) OWN_NETLIST=$(METAL_PNR_DIR)/5_final.v OWN_DEF=$(METAL_PNR_DIR)/5_final.def \
   OWN_RTL='$(METAL_RTL)' OWN_BENCH='$(METAL_BENCH)' OWN_SDC=$(METAL_SOURCE)/constraints/bazarduzu_icic.sdc \
+  OWN_IDLE_RUN='+test=idle +cases=$(METAL_SOURCE)/tests/cases' OWN_LOAD_RUN='+test=workload +cases=$(METAL_SOURCE)/tests/cases' \
   OWN_PARASITICS=$(METAL_PARASITICS) \
   LOOP_NETLIST=$(METAL_PNR_DIR)/5_final.v LOOP_SDC=$(METAL_SOURCE)/constraints/bazarduzu_icic.sdc
 
