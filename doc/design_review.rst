@@ -239,3 +239,94 @@ state of each on the base of the 52% outline.
      - standing
      - Only the proof vouches for the result: eqcheck of every ECO layout
        against the patched RTL (``make eco``).
+
+Release 1.1
+-----------
+
+A reading of the plan for spare cells, the metal-only weight change and the
+decision-gate ECO stacked on it gave rows S1 to S8. The last rows cover the
+remaining parts of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - The cone matcher takes any register whose name the start lacks as
+       new. After the weight change the low weight bit's register would sit
+       under a spare's name, and the stacked ECO would stop on it or add it
+       twice.
+     - serious
+     - The used spare flop is renamed to the patched register's name, and
+       the frozen table lists the rename with its reason.
+     - ``make metal``: the matcher on the weight revision finds 0 new
+       registers and 0 changed endpoints (on the base it finds 1 and 9)
+   * - S2
+     - Leaves built to the fanout limit of 8 leave no place for a spare
+       flop, and metal alone cannot add a buffer.
+     - serious
+     - Leaves hold at most 7 sinks on every tree, and later moves keep a
+       place free. Reset tree leaves hold at most 7 pins.
+     - ``own_spares`` (most sinks on a leaf 7, every tree reachable within
+       91 um); fanout in ``signoff_base_1p1`` and ``signoff_metal_1p1``
+   * - S3
+     - The decision-gate patch applied after the weight patch fails the
+       regenerated gate case, and leaves the ID at the weight revision's.
+     - serious
+     - The gate patch is recut on the weight-patched tree, its case
+       regenerated, ID 0x1C1C0102; make compares every case of each copy
+       with the generator's output.
+     - ``make eco-source``; the stacked copy's bench passes its 12 runs.
+       Layout and sign-off of that revision not run yet
+   * - S4
+     - A 100 um reach needs about 330 clusters and puts the databases past
+       53%; a reach measured from rows alone passes a single column.
+     - serious
+     - A pitch near 190 um from the budget, reach from every row site by
+       Manhattan distance.
+     - ``own_spares``: 206 um worst against 230; ``own_utilization``
+       52.37% for the base and the weight revision
+   * - S5
+     - Views and power were planned only for the two ECO revisions.
+     - serious
+     - ``make handoff`` writes the views of the three databases, and each
+       has its own power check.
+     - open: the hand-off and power of the weight revision were not run
+   * - S6
+     - W = 32,767 and 32,768 both give 255 under a wrong saturation term.
+     - minor
+     - Bench cases between 32,768 and 65,535 (W = 40,000 gives 255, the
+       old term 56).
+     - the weight copy's ``+test=extremes``; the old term fails 5 runs
+   * - S7
+     - Without a buffer or delay cell in the mix, hold on a new scan link
+       could be mended only with inverter pairs.
+     - minor
+     - Each cluster holds a buffer and a hold delay cell.
+     - the new links hold by 0.18 and 0.20 ns in shift mode without them;
+       ``signoff_metal_1p1``
+   * - S8
+     - Clocks route on Metal3 to Metal5, and Metal4 is held.
+     - minor
+     - The new flop's clock branch runs on Metal2 and Metal3.
+     - the run record; frozen layers in ``signoff_metal_1p1``
+   * - S9
+     - The held layers could change where a rerouted net had wire above
+       Via3.
+     - serious
+     - Unchanged nets are routed as fixed special wire, and the stage
+       fails if any wire from Via3 up differs.
+     - ``own_metal_changes`` (changed layers Metal2, Metal3, Via1, Via2;
+       seen to fail on a moved Metal4 via); frozen in
+       ``signoff_metal_1p1``
+   * - S10
+     - The reset reached the bank registers through a chain of about 40
+       buffers, 6.5 ns of the period.
+     - serious
+     - A planned tree by region from the synchronizer, 5 levels.
+     - ``runs/release_1p1.rst``: recovery +4.57 ns against +1.77 ns

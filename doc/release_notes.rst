@@ -73,5 +73,5 @@ Known weaknesses
   balance the chains, the threshold's third copy on clock leaves 550 to
   720 um from its logic, and a four-state reset check that runs with the
   gate off (see the design review).
-* The duplicates tool shows a repeated block between the combiner and the
-  slicer, left as it is since the RTL freeze.
+* The combiner and the slicer each hold a copy of the same block of RTL,
+  left as two copies since the RTL freeze.

@@ -198,6 +198,26 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS both; own checks pass; 88 minutes
+   * - signoff_base_1p1
+     - 09440ab
+     - 5331fc3
+     - whole sign-off, --record
+     - +0.892
+     -  
+     - +0.125
+     - 0
+     - 0
+     - SIGNOFF PASS (29); own checks pass
+   * - signoff_metal_1p1
+     - 09440ab and the weight patch
+     - ca0a22f
+     - whole sign-off, --record
+     - +0.892 ns
+     -  
+     - +0.125 ns
+     - 0
+     - 0
+     - SIGNOFF PASS (30, frozen included); own checks pass
 
 Records:
 
@@ -211,3 +231,4 @@ Records:
 * Decision-gate ECO
 * Base on the outline at 52%
 * Release run
+* Release 1.1: spares, base and weight revision

@@ -8,19 +8,19 @@ bazarduzu_icic,bench_busy_start_ns,854
 bazarduzu_icic,bench_idle_end_ns,189230
 bazarduzu_icic,bench_idle_start_ns,150084
 bazarduzu_icic,bench_symbol_cycles,17316
-bazarduzu_icic,cell_area_um2,1.0471e+06
+bazarduzu_icic,cell_area_um2,1.05642e+06
 bazarduzu_icic,core_area_um2,4.95232e+06
 bazarduzu_icic,die_area_um2,5.00618e+06
 bazarduzu_icic,excepted_endpoints,17378
 bazarduzu_icic,exceptions,31
-bazarduzu_icic,hold_slack_ns,0.124419
+bazarduzu_icic,hold_slack_ns,0.124886
 bazarduzu_icic,max_delays_ns,55
 bazarduzu_icic,period_ns,8.547
-bazarduzu_icic,power_mw,117.021
-bazarduzu_icic,setup_slack_ns,0.866222
+bazarduzu_icic,power_mw,117.737
+bazarduzu_icic,setup_slack_ns,0.891672
 bazarduzu_icic,synth_cells,51240
 bazarduzu_icic,timed_endpoints,50928
-bazarduzu_icic,wire_length_um,4.25589e+06
+bazarduzu_icic,wire_length_um,4.35463e+06
 bazarduzu_icic_eco,bench_busy1_end_ns,3631
 bazarduzu_icic_eco,bench_busy1_start_ns,1247
 bazarduzu_icic_eco,bench_busy2_end_ns,51015
@@ -43,3 +43,25 @@ bazarduzu_icic_eco,setup_slack_ns,0.863838
 bazarduzu_icic_eco,synth_cells,51427
 bazarduzu_icic_eco,timed_endpoints,51126
 bazarduzu_icic_eco,wire_length_um,4.29045e+06
+bazarduzu_icic_metal,bench_busy1_end_ns,149229
+bazarduzu_icic_metal,bench_busy1_start_ns,1205
+bazarduzu_icic_metal,bench_busy2_end_ns,337254
+bazarduzu_icic_metal,bench_busy2_start_ns,189230
+bazarduzu_icic_metal,bench_busy_end_ns,293255
+bazarduzu_icic_metal,bench_busy_start_ns,854
+bazarduzu_icic_metal,bench_idle_end_ns,189230
+bazarduzu_icic_metal,bench_idle_start_ns,150084
+bazarduzu_icic_metal,bench_symbol_cycles,17316
+bazarduzu_icic_metal,cell_area_um2,1.05642e+06
+bazarduzu_icic_metal,core_area_um2,4.95232e+06
+bazarduzu_icic_metal,die_area_um2,5.00618e+06
+bazarduzu_icic_metal,excepted_endpoints,17380
+bazarduzu_icic_metal,exceptions,31
+bazarduzu_icic_metal,hold_slack_ns,0.124886
+bazarduzu_icic_metal,max_delays_ns,55
+bazarduzu_icic_metal,period_ns,8.547
+bazarduzu_icic_metal,power_mw,117.761
+bazarduzu_icic_metal,setup_slack_ns,0.891672
+bazarduzu_icic_metal,synth_cells,51233
+bazarduzu_icic_metal,timed_endpoints,50934
+bazarduzu_icic_metal,wire_length_um,4.35568e+06
