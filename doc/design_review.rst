@@ -237,7 +237,7 @@ state of each on the base of the 52% outline.
        and unchanged after a core reset.
    * - The cone matcher works from random patterns.
      - standing
-     - Only the proof vouches for the result: eqcheck of every ECO layout
+     - Only the proof vouches for the result: the equivalence check of every ECO layout
        against the patched RTL (``make eco``).
 
 Release 1.1
