@@ -1,5 +1,5 @@
 # tools
-THREADS ?= 2
+THREADS ?= 8
 SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy sim
