@@ -71,7 +71,7 @@ ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_PNR := PNR_DIR=$(ECO_PNR_DIR) THREADS=$(ECO_THREADS) ECO_BASE=$(ECO_START) ECO_PATCH=$(ECO_DIR)/cones.tcl \
   ECO_SDC=$(ECO_SOURCE)/constraints/bazarduzu_icic.sdc \
   laypnr -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_PNR_DIR)/eco.log eco/eco.tcl
-$(eval $(call content_stamp,$(ECO_PNR_DIR)/inputs.sha256,$(ECO_START)/base.done $(ECO_DIR)/cones.tcl eco/eco.tcl $(PNR_SHARED) scripts/merge_gds.py,$(ECO_PNR),$(ECO_DIR)/cones.tcl))
+$(eval $(call content_stamp,$(ECO_PNR_DIR)/inputs.sha256,$(ECO_START)/base.done $(ECO_DIR)/cones.tcl eco/eco.tcl eco/supply_pins.tcl $(PNR_SHARED) scripts/merge_gds.py,$(ECO_PNR),$(ECO_DIR)/cones.tcl))
 
 $(ECO_PNR_DIR)/eco.done: $(ECO_PNR_DIR)/inputs.sha256
 	rm -f $@
