@@ -7,6 +7,16 @@ read_libraries
 read_db $base_dir/5_final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] supply_pins.tcl]
+
+# the weight revision's database was read from DEF, which keeps no global
+# connection rules, so the rules of the power grid are set again for the
+# cells that the ECO adds and the fill
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -734,6 +744,7 @@ set router_violations [detailed_route_num_drvs]
 # fill, without decap
 filler_placement $fill_cells
 global_connect
+require_supply_pins $block eco
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

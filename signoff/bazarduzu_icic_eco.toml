@@ -82,18 +82,17 @@ reason = "every access is a word access, so the byte address and size are ignore
 # the new registers join leaves of the always-on clock tree as sinks, and the
 # base gates that only fed the changed endpoints are removed; every other cell
 # keeps its place, and the new gates fill gaps of the base. The removed gates
-# carry the names of the base's synthesis, so the list is renewed with the base.
+# carry the names of the base's synthesis and follow the weight revision's cones,
+# so the list is renewed with either (eco/cone_patch.py names them).
 [frozen]
 start = "$eco/base/5_final.def"
 keep = ["clock_tree", "pins", "outline", "placement"]
 except = [
   "u_regs.weak_threshold*", "u_regs.weak_enable*", "u_sequencer.hold_weak_threshold*",
   "u_sequencer.work_weak_threshold*", "u_sequencer.weak_threshold*",
-  "_043803_", "_043807_", "_043808_", "_043815_", "_043827_", "_043828_", "_043829_", "_043830_",
-  "_043832_", "_043833_", "_043835_", "_043836_", "_043837_", "_043839_", "_043841_", "_043842_",
-  "_043843_", "_043844_", "_043845_", "_043846_", "_043847_", "_043848_", "_043849_", "_043850_",
-  "_043851_", "_043852_", "_043853_", "_043854_", "_043855_", "_043856_", "_043857_", "_043858_",
-  "_043859_", "_043862_", "_043863_", "_054959_", "_055273_", "_063140_", "_063141_", "_063142_",
-  "_063143_", "_069722_"
+  "_043807_", "_043839_", "_043841_", "_043842_", "_043843_", "_043844_", "_043845_", "_043846_",
+  "_043847_", "_043848_", "_043849_", "_043850_", "_043851_", "_043852_", "_043853_", "_043854_",
+  "_043855_", "_043856_", "_043857_", "_043858_", "_043859_", "_043863_", "_054959_", "_055273_",
+  "_063140_", "_063141_", "_063142_", "_063143_"
 ]
-reason = "the decision gate's 33 new registers are sinks that the clock tree did not have, and the tree's cells and places stay; the 42 named gates lay only in the old cones of the six coefficient registers and read data bits 0 to 8 that the patch rewires, so they were left without loads and are removed"
+reason = "the decision gate's 33 new registers are sinks that the clock tree did not have, and the tree's cells and places stay; the 28 named gates lay only in the old cones of the six coefficient registers and read data bits 0 to 8 that the patch rewires, so they were left without loads and are removed"
