@@ -30,19 +30,19 @@ bazarduzu_icic_eco,bench_busy_start_ns,854
 bazarduzu_icic_eco,bench_idle_end_ns,43632
 bazarduzu_icic_eco,bench_idle_start_ns,4486
 bazarduzu_icic_eco,bench_symbol_cycles,17316
-bazarduzu_icic_eco,cell_area_um2,1.05032e+06
+bazarduzu_icic_eco,cell_area_um2,1.05984e+06
 bazarduzu_icic_eco,core_area_um2,4.95232e+06
 bazarduzu_icic_eco,die_area_um2,5.00618e+06
-bazarduzu_icic_eco,excepted_endpoints,17492
+bazarduzu_icic_eco,excepted_endpoints,17494
 bazarduzu_icic_eco,exceptions,31
-bazarduzu_icic_eco,hold_slack_ns,0.124456
+bazarduzu_icic_eco,hold_slack_ns,0.124886
 bazarduzu_icic_eco,max_delays_ns,55
 bazarduzu_icic_eco,period_ns,8.547
-bazarduzu_icic_eco,power_mw,117.198
-bazarduzu_icic_eco,setup_slack_ns,0.863838
-bazarduzu_icic_eco,synth_cells,51427
-bazarduzu_icic_eco,timed_endpoints,51126
-bazarduzu_icic_eco,wire_length_um,4.29045e+06
+bazarduzu_icic_eco,power_mw,117.94
+bazarduzu_icic_eco,setup_slack_ns,0.892034
+bazarduzu_icic_eco,synth_cells,51253
+bazarduzu_icic_eco,timed_endpoints,51132
+bazarduzu_icic_eco,wire_length_um,4.38826e+06
 bazarduzu_icic_metal,bench_busy1_end_ns,149229
 bazarduzu_icic_metal,bench_busy1_start_ns,1205
 bazarduzu_icic_metal,bench_busy2_end_ns,337254
