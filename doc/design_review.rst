@@ -245,7 +245,7 @@ Release 1.1
 
 A reading of the plan for spare cells, the metal-only weight change and the
 decision-gate ECO stacked on it gave rows S1 to S8. The last rows cover the
-remaining parts of the release.
+remaining parts of the release and what its runs found.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +281,8 @@ remaining parts of the release.
      - The gate patch is recut on the weight-patched tree, its case
        regenerated, ID 0x1C1C0102; make compares every case of each copy
        with the generator's output.
-     - ``make eco-source``; the stacked copy's bench passes its 12 runs.
-       Layout and sign-off of that revision not run yet
+     - ``make eco-source``; the stacked copy's bench passes its 12 runs,
+       ID 0x1C1C0102 read in the gate bench; ``signoff_eco_1p1``
    * - S4
      - A 100 um reach needs about 330 clusters and puts the databases past
        53%; a reach measured from rows alone passes a single column.
@@ -296,7 +296,9 @@ remaining parts of the release.
      - serious
      - ``make handoff`` writes the views of the three databases, and each
        has its own power check.
-     - open: the hand-off and power of the weight revision were not run
+     - ``make handoff`` writes the views of the three databases into
+       their own folders; ``own_power`` of each (``make own_base``,
+       ``make own_metal``, ``make own_eco``); ``release_run_1p1``
    * - S6
      - W = 32,767 and 32,768 both give 255 under a wrong saturation term.
      - minor
@@ -330,3 +332,13 @@ remaining parts of the release.
      - serious
      - A planned tree by region from the synchronizer, 5 levels.
      - ``runs/release_1p1.rst``: recovery +4.57 ns against +1.77 ns
+   * - S11
+     - The weight revision's database is read from DEF and keeps no global
+       connection rules, so the stacked ECO's new cells and fill get no
+       supply pins on their nets without any message.
+     - serious
+     - The ECO sets the power grid's rules again, and stops when any
+       supply pin of a placed cell stays open.
+     - grid and IR in ``signoff_eco_1p1``; the guard fails on the first
+       build, with 361,932 open pins, the count of the sign-off's grid
+       check

@@ -1,39 +1,51 @@
 Integration notes
 =================
 
-Bazarduzu-ICIC is delivered as a hard block in two revisions. The base
-revision is the frozen RTL as signed off. The decision-gate revision is the
-same layout after a functional ECO that makes DECISION_GATE a working
-register. Both have the same outline, pins, supplies and port budgets, and
-the chip takes either one. Each comes with its GDS, abstract LEF, Liberty
-timing views at the slow and fast corners, SPEF, netlist and constraints.
-``make handoff`` writes the base's views into ``build/pnr/handoff`` and the
-decision-gate revision's into ``build/eco/pnr/handoff``. This page gives
-what the chip needs beyond the ports and registers of the interface
-description.
+Bazarduzu-ICIC is delivered as a hard block in three databases of release
+1.1, all delivered, each with the same outline, pins, supplies and port
+budgets, so the chip takes any one of them. This page gives what the chip
+needs beyond the ports and registers of the interface description.
 
-Revisions
+Databases
 ---------
 
-================= =========================================================
-revision          differences
-================= =========================================================
-base              DECISION_GATE (0x024) is reserved and reads 0
-decision gate     DECISION_GATE is read-write: [7:0] THRESHOLD, [8] ENABLE.
-                  With ENABLE at 1, a data or auxiliary carrier whose
-                  channel power W is below THRESHOLD x 256 feeds back zero.
-                  Like the segment registers it can be written only while
-                  CTRL.ENABLE is 0, and takes effect from the next symbol.
-                  With DECISION_GATE at its reset value of 0 the output
-                  equals the base's.
-================= =========================================================
+The three stack: each later one is made on the routed database of the one
+before it, and keeps its cells in their places.
 
-The ports, their budgets and the scan ports are the same in both. The
-decision-gate revision's constraints come from its patched copy and differ
-only in the crossing of the new configuration register.
+================= ============ ===========================================================
+database          ID           made from, and what differs
+================= ============ ===========================================================
+base              0x1C1C0100   the frozen RTL, laid out with spare cells;
+                               DECISION_GATE (0x024) is reserved and reads 0
+weight            0x1C1C0101   the routed base, by a change of Metal2, Metal3, Via1 and
+                               Via2 alone: the output word's weight field is W / 128,
+                               saturated at 255, in place of W / 256
+decision gate     0x1C1C0102   the routed weight revision, by a functional ECO:
+                               DECISION_GATE is read-write, [7:0] THRESHOLD, [8] ENABLE.
+                               With ENABLE at 1, a data or auxiliary carrier whose
+                               channel power W is below THRESHOLD x 256 feeds back zero.
+                               Like the segment registers it can be written only while
+                               CTRL.ENABLE is 0, and takes effect from the next symbol.
+                               With DECISION_GATE at its reset value of 0 the output
+                               equals the weight revision's
+================= ============ ===========================================================
+
+The weight field sits in bits 31 to 24 of ``out_data``; the soft values in
+bits 23 to 0 are the same in all three. A channel power of 32,768 or more
+saturates the field in the weight and decision-gate revisions, where the
+base saturates at 65,536. The ID register tells the revisions apart.
+
+The decision-gate revision adds 200 instances to the weight revision and
+removes 28 of its gates that were left without loads; it moves none. Its
+constraints come from its patched copy and differ only in the crossing of
+the new configuration register.
 
 Views
 -----
+
+``make handoff`` writes the views of each database into a folder of its
+own: ``build/pnr/handoff`` (base), ``build/metal/pnr/handoff`` (weight) and
+``build/eco/pnr/handoff`` (decision gate).
 
 ===================================== ============================================
 file                                  contents
@@ -56,6 +68,47 @@ without its driving cells, which the chip gives itself. The views leave
 out the block's path exceptions with -through or -to, so they are tighter
 than the block.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base carries 106 clusters of spare cells on a grid of 188.0 x 188.2 um
+over the core, 1,484 cells and 20,387 um2 in all. Each cluster holds 14
+cells in three rows: two inverters (``sg13g2_inv_1``), a buffer
+(``sg13g2_buf_2``), a delay cell (``sg13g2_dlygate4sd3_1``), NAND2, NOR2,
+A21OI, O21AI, MUX2 and XOR2 cells of drive 1, a scan flop with reset
+(``sg13g2_sdfrbp_1``) and three tie cells. Every input is tied to the
+level that keeps its output still: the NAND2, A21OI and XOR2 inputs high,
+the others low; the flop's clock, D, SCD and SCE low and its RESET_B high.
+Each tie cell drives at most 8 inputs of its own cluster. The spares are
+named ``spare_<cluster>_<kind>``, carry dont_touch through the flow, and
+every row site lies within 206 um of a spare of each kind. The spare flops
+are on no scan chain and no clock tree. Every clock leaf of the base has
+at most 7 sinks, so each leaf keeps one place for a new flop within the
+fanout limit of 8.
+
+A metal-only change on this block is made as the weight revision was:
+
+* the RTL change goes in as a patch, and the patched copy is synthesized
+  and proved equivalent to its RTL;
+* a layout script (``eco/weight_metal.tcl`` is the example) starts from
+  the routed database, renames a spare flop to the new register, rewires
+  spare gates and existing nets, and routes the changed nets with Metal4
+  and every layer above it held;
+* the checks that prove it are the equivalence of the routed netlist with
+  the patched RTL; the cone matcher between that netlist and the patched
+  synthesis, which must find no new register and no changed endpoint; the
+  own check that no cell was added, removed, moved or resized (fill
+  included); the own check of changed mask layers; and the whole sign-off,
+  whose frozen check holds placement and the layers Via3, Metal4, Via4,
+  Metal5, TopVia1 and TopMetal1 to the base.
+
+Against the base, the weight revision changed Metal2, Metal3, Via1 and
+Via2 and no other layer: four masks. Its cell placement and every layer
+from Via3 up are those of the base. The spare flop ``spare_55_flop``
+became ``u_output_unit.divisor[11][7]``; the spare multiplexers
+``spare_55_mux2`` and ``spare_98_mux2`` form the new saturation term and
+the ID's bit 0.
+
 Clocks and resets
 -----------------
 
@@ -63,24 +116,25 @@ Clocks and resets
 ``fabric_clk`` (50 MHz) on the east edge. They are asynchronous to each
 other. In scan shift both run at 20 MHz. The block's port budgets count from
 the mean clock arrival at its registers, which the chip's clock tree must
-balance against its own. The mean insertion delays, from the sign-off of
-each revision, are:
+balance against its own. The mean insertion delays, from the whole
+sign-off of each database, are:
 
-============ ============= ============= ============= =============
-corner       core_clk,     fabric_clk,   core_clk,     fabric_clk,
-             base          base          decision gate decision gate
-============ ============= ============= ============= =============
-slow         1.776 ns      0.638 ns      1.777 ns      0.641 ns
-typical      1.126 ns      0.404 ns      1.127 ns      0.405 ns
-fast         0.760 ns      0.277 ns      0.761 ns      0.278 ns
-============ ============= ============= ============= =============
+============ ============== ============== ============== ============== ============== ==============
+corner       core_clk,      fabric_clk,    core_clk,      fabric_clk,    core_clk,      fabric_clk,
+             base           base           weight         weight         decision gate  decision gate
+============ ============== ============== ============== ============== ============== ==============
+slow         1.710 ns       0.574 ns       1.710 ns       0.574 ns       1.711 ns       0.578 ns
+typical      1.087 ns       0.361 ns       1.087 ns       0.361 ns       1.087 ns       0.363 ns
+fast         0.731 ns       0.244 ns       0.731 ns       0.244 ns       0.731 ns       0.246 ns
+============ ============== ============== ============== ============== ============== ==============
 
 The spread of ``core_clk`` over its registers is 0.46 ns at the slow
-corner. The SRAM clocks are tapped 0.83 to 0.96 ns ahead of their input
-registers there.
+corner in all three. The SRAM clocks are tapped 0.75 to 0.95 ns ahead of
+their input registers there.
 
 ``core_rst_n`` may be asserted at any time and is released through the
-block's own synchronizer. ``ahb_hresetn`` must be released synchronously to
+block's own synchronizer, which drives a buffer tree of 5 levels to the
+core's registers. ``ahb_hresetn`` must be released synchronously to
 ``fabric_clk``, as AHB requires. Each must stay low for at least 80 ns.
 
 Port budgets
@@ -108,14 +162,16 @@ TopMetal2 is expected to carry horizontal VDD and VSS straps, a pair every
 of pitches and each VSS strap half a pitch above it, with a via stack at
 every crossing of the same net. The sign-off's static drop is computed with
 these crossings as the feed points (``signoff/power_sources.toml``, written
-by ``scripts/power_sources.py``): 450 points on VDD and 425 on VSS.
+by ``scripts/power_sources.py``): 450 points on VDD and 425 on VSS. The
+share of the 3% budget left to the chip's grid is 3% less the block's own
+drop:
 
-============== ================ ================ =========================
-rail           base             decision gate    left to the chip's grid
-============== ================ ================ =========================
-VDD            0.20% (2.45 mV)  0.20% (2.45 mV)  2.80% of the 3% budget
-VSS            0.17% (1.98 mV)  0.17% (1.98 mV)  2.83% of the 3% budget
-============== ================ ================ =========================
+============== ================ ================ ================ ===========================
+rail           base             weight           decision gate    left to the chip's grid
+============== ================ ================ ================ ===========================
+VDD            0.20% (2.44 mV)  0.21% (2.46 mV)  0.21% (2.46 mV)  2.79% of the 3% budget
+VSS            0.16% (1.93 mV)  0.16% (1.95 mV)  0.16% (1.95 mV)  2.84% of the 3% budget
+============== ================ ================ ================ ===========================
 
 A chip grid with fewer straps, or one that feeds the block elsewhere, must
 recompute the block's share.
@@ -127,13 +183,24 @@ Scan has 8 chains. A chain's input is ``scan_in[i]`` and its output
 ``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 ``fabric_clk``.
 
-========= ============= ==============
-chain     base          decision gate
-========= ============= ==============
-0 to 5    1,177 each    1,180 each
-6         1,172         1,178
-7         128           137
-========= ============= ==============
+========= ============= ============= ==============
+chain     base          weight        decision gate
+========= ============= ============= ==============
+0 to 3    1,177 each    1,177 each    1,180 each
+4         1,177         1,178         1,180
+5         1,177         1,177         1,180
+6         1,172         1,172         1,179
+7         128           128           137
+all       8,362         8,363         8,396
+========= ============= ============= ==============
+
+The weight revision's new flop, ``u_output_unit.divisor[11][7]``, is in
+chain 4 between ``u_output_unit.shift_q[11][5]`` and
+``u_output_unit.word[23]``. The decision-gate revision's 33 flops join
+every chain; three of its scan links, of 686, 886 and 1,054 um, balance
+the core chains. The 106 unused spare flops are on no chain. Each
+database's chains were shifted in simulation on its final netlist (own
+check ``own_scan``).
 
 In shift mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses
 the reset synchronizers and deselects the SRAMs; the SRAMs have no BIST
@@ -142,19 +209,23 @@ connection.
 Power
 -----
 
-The sign-off measures on the testbench's workload, at the typical corner:
-
-=============================== ============== ==============
-figure                          base           decision gate
-=============================== ============== ==============
-total, SRAMs included           117.0 mW       117.2 mW
-SRAMs (kit's typical view)      33.6 mW        33.6 mW
-standard cells at full load     85.09 mW       84.98 mW
-standard cells while idle       2.94 mW        3.10 mW
-idle share (limit 15%)          3.5%           3.7%
-=============================== ============== ==============
-
+The sign-off measures on the testbench's workload, at the typical corner.
 The standard-cell figures come from the project's own check on zero-delay
-activity of the final netlist, with the decision gate enabled in the second
-revision. Every figure is an estimate, since it rests on the typical corner
-alone and the SRAM figure on the kit's typical view.
+activity of the final netlist, from the testbench's idle and sustained
+runs; the decision-gate revision runs with the gate enabled (THRESHOLD
+32).
+
+=============================== ============== ============== ==============
+figure                          base           weight         decision gate
+=============================== ============== ============== ==============
+total, SRAMs included           117.7 mW       117.8 mW       117.9 mW
+SRAMs (kit's typical view)      33.6 mW        33.6 mW        33.6 mW
+standard cells at full load     85.82 mW       85.84 mW       85.74 mW
+standard cells while idle       2.88 mW        2.88 mW        3.04 mW
+idle share (limit 15%)          3.4%           3.4%           3.6%
+=============================== ============== ============== ==============
+
+Every figure is an estimate, since it rests on the typical corner alone
+and the SRAM figure on the kit's typical view. The runs that gave them are
+``signoff_base_1p1``, ``signoff_metal_1p1`` and ``signoff_eco_1p1`` and the
+own checks on their parasitics.

@@ -1,5 +1,5 @@
-Release 1.1: spares, base and weight revision
-=============================================
+Release 1.1: spares, base, weight and decision-gate revisions
+=============================================================
 
 The base was laid out again from the frozen RTL (09440ab) with spare
 cells, clock leaves of at most 7 sinks and a planned reset tree (commit
@@ -7,8 +7,9 @@ cells, clock leaves of at most 7 sinks and a planned reset tree (commit
 ``--record``. The weight revision was then made on its routed database as
 a metal-only change (commits c46ef47 to 3bdbebd), and
 ``signoff_metal_1p1`` is its whole sign-off, also with ``--record``. The
-decision-gate revision on top of the weight revision was not rebuilt and
-not signed off in this run series.
+decision-gate revision was then made on the weight revision's routed
+database (commit 9882d12), and ``signoff_eco_1p1`` is its whole sign-off,
+with ``--record``.
 
 Base with spares
 ----------------
@@ -169,10 +170,98 @@ HOME, 6 steps. On the clone of 3bdbebd its floorplan check had failed: it
 took the 106 unused spare flops for scan flops left off the chains. The
 check now leaves out flops whose clock is on a tie cell.
 
+Decision-gate revision
+----------------------
+
+``make eco`` applies the weight patch and then the renewed decision-gate
+patch to a copy of the tree, regenerates every case of the copy and
+compares it with the patched cases, synthesizes the copy (51,253 cells)
+and starts the layout from a copy of the weight revision's routed
+database. The cone matcher against the weight revision's netlist found
+33 new registers and 15 changed endpoints (six coefficient registers of
+the combiner and read data bits 0 to 8), 138 gates to add and 28 routed
+gates left without loads. The layout stage added 200 instances, moved
+none and removed the 28 gates; the router reported no violation, the
+antenna check no net over its ratio. Equivalence of the routed netlist
+with the stacked copy's RTL: EQUIVALENT.
+
+The first whole sign-off of it failed and was stopped after its grid
+check: 361,932 supply pins of the new cells and the fill were on no net,
+and the IR check could not count their current. The weight revision's
+database is read from DEF, which keeps no global connection rules, so
+the ECO's global_connect tied nothing. The ECO now sets the power grid's
+rules again and stops when any supply pin stays open; that guard, run on
+the broken database, fails with the same count (commit 9882d12). The
+frozen table's list of removed gates was renewed from the matcher: 28
+names, where the 1.0 base had 42.
+
+``signoff_eco_1p1`` is the whole sign-off after that fix, with
+``--record``. It ended with SIGNOFF PASS, 30 checks with frozen (clock tree, pins, outline and placement of the weight revision, with the 33 new sinks and the 28 removed gates excepted): setup +0.892 ns at the slow corner, hold +0.125 ns at the fast corner, 117.94 mW on the workload, drop 0.21% on VDD and 0.16% on VSS, DRC and LVS clean. Its comparison of the final netlist with the RTL leaves 4 of 28,214 compare points (``u_sequencer.hold_total``) to random cycles, as in the base.
+
+The own checks ran with ``make own_eco`` on its parasitics and all
+passed:
+
+=============================================== ==========================================
+check                                           result
+=============================================== ==========================================
+instances changed against the weight revision   228 of 300: 200 added, 28 removed, 0 moved,
+                                                0 resized
+scan shift on the final netlist                 8 chains, 8,396 flops: 1,180 in chains 0
+                                                to 5, 1,179 in chain 6, 137 in chain 7
+reset unknowns                                  none on a control output
+placed utilization                              52.44%
+standard-cell power, gate enabled (estimate)    idle 3.04 mW, full load 85.74 mW, idle
+                                                share 3.6%
+memory clock lead, slow corner                  0.748 to 0.945 ns
+decision loop slack, slow corner                +1.051 ns
+=============================================== ==========================================
+
+The 33 new flops took leaves of the always-on trees with room under the
+fanout limit of 8. The threshold's third copy, ``u_sequencer.weak_threshold``,
+sits on leaves 510 to 688 um from its logic, and three scan links of 686,
+886 and 1,054 um balance the core chains. The ECO used no spare cell:
+every new cell went into a gap of the weight revision's placement.
+
+Worst paths of the weight and decision-gate revisions
+-----------------------------------------------------
+
+``scripts/worst_paths.tcl`` ran the same way on the layout and
+parasitics of ``signoff_metal_1p1`` and ``signoff_eco_1p1``, with each
+revision's own functional SDC. Every worst path of a group is the base's
+path, at the same or nearly the same slack:
+
+================ ========= ================================================== ======== ========
+group            check     path                                               weight   decision
+                                                                                       gate
+================ ========= ================================================== ======== ========
+register to      setup     ``u_combine.base_table[1]`` to                     +0.892   +0.892
+register                   ``u_combine.loop_multiples[149]``, core_clk
+memory to        setup     ``u_branch[3].u_unit.u_bank[1].u_macro`` A_DOUT    +1.807   +1.807
+register                   to ``bank_read[1][27]``
+register to      setup     ``u_branch[2].u_unit.bank_address[0][5]`` to its   +4.646   +4.646
+memory                     bank
+input to         setup     ``out_ready`` to ``u_output_unit.out_data[23]``    +1.401   +1.401
+register
+register to      setup     ``u_output_unit.out_valid`` to ``out_valid``       +2.394   +2.371
+output
+register to      hold      ``u_branch[3].u_unit.load_column[36]`` to          +0.125   +0.125
+register                   ``load_hold[22]``, core_clk
+memory to        hold      ``u_decision[1].u_macro`` to                       +1.791   +1.791
+register                   ``u_slicer.decision_read[1][8]``
+register to      hold      ``u_output_unit.memory_write_data_0[11]`` to       +0.147   +0.147
+memory                     ``u_output[0].u_macro``
+input to         hold      ``ahb_haddr[8]`` to ``u_regs.data_address[6]``,    +0.135   +0.136
+register                   fabric_clk
+================ ========= ================================================== ======== ========
+
+The limits are those of the base. ``scan_en``, timed by a maximum delay
+of its own and not by a clock, reaches the core's registers with +0.977
+ns in the weight revision and +0.892 ns in the decision-gate revision
+(``u_sequencer.outstanding[0]``); the base's table did not list that
+group.
+
 Not run
 -------
 
-* The decision-gate revision on the weight revision: its patch is renewed
-  and applies, but the layout, its sign-off and ``make own_eco`` were not
-  run.
-* The release run from a clean checkout and ``signoff run --release``.
+* The release run from a clean checkout and ``signoff run --release`` are
+  recorded apart, under "Release run of 1.1".

@@ -218,6 +218,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS (30, frozen included); own checks pass
+   * - signoff_eco_1p1
+     - 09440ab, weight and decision-gate patches
+     - 9882d12
+     - whole sign-off, --record
+     - +0.892 ns
+     -  
+     - +0.125 ns
+     - 0
+     - 0
+     - SIGNOFF PASS (30, frozen included); own checks pass
 
 Records:
 
@@ -231,4 +241,4 @@ Records:
 * Decision-gate ECO
 * Base on the outline at 52%
 * Release run
-* Release 1.1: spares, base and weight revision
+* Release 1.1: spares, base, weight and decision-gate revisions
