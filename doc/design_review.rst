@@ -323,7 +323,7 @@ remaining parts of the release and what its runs found.
      - serious
      - Unchanged nets are routed as fixed special wire, and the stage
        fails if any wire from Via3 up differs.
-     - ``own_metal_changes`` (changed layers Metal2, Metal3, Via1, Via2;
+     - ``own_metal_changes`` (changed layers Metal1, Metal2, Metal3, Via1, Via2;
        seen to fail on a moved Metal4 via); frozen in
        ``signoff_metal_1p1``
    * - S10

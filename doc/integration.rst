@@ -17,7 +17,7 @@ database          ID           made from, and what differs
 ================= ============ ===========================================================
 base              0x1C1C0100   the frozen RTL, laid out with spare cells;
                                DECISION_GATE (0x024) is reserved and reads 0
-weight            0x1C1C0101   the routed base, by a change of Metal2, Metal3, Via1 and
+weight            0x1C1C0101   the routed base, by a change of Metal1 to Metal3, Via1 and
                                Via2 alone: the output word's weight field is W / 128,
                                saturated at 255, in place of W / 256
 decision gate     0x1C1C0102   the routed weight revision, by a functional ECO:
@@ -102,8 +102,10 @@ A metal-only change on this block is made as the weight revision was:
   whose frozen check holds placement and the layers Via3, Metal4, Via4,
   Metal5, TopVia1 and TopMetal1 to the base.
 
-Against the base, the weight revision changed Metal2, Metal3, Via1 and
-Via2 and no other layer: four masks. Its cell placement and every layer
+Against the base, the weight revision changed Metal1, Metal2, Metal3,
+Via1 and Via2 and no other layer: five masks. The new wire runs on Metal2
+and Metal3; Metal1 changes only where a Via1 lands on a rewired pin and
+where the tie stubs of the used spares' inputs were taken off. Its cell placement and every layer
 from Via3 up are those of the base. The spare flop ``spare_55_flop``
 became ``u_output_unit.divisor[11][7]``; the spare multiplexers
 ``spare_55_mux2`` and ``spare_98_mux2`` form the new saturation term and

@@ -1,6 +1,127 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit that first carries these notes. It differs from commit 26d9d95, on
+which the release run was made, only in documents and run records. It
+delivers Bazarduzu-ICIC as a hard block in IHP SG13G2 in three stacked
+databases, each with its GDS, abstract LEF, Liberty views at the slow and
+fast corners, SPEF, netlist without fill and the constraints of both modes
+(``make handoff``, one folder each).
+
+================= ============ ============================================
+database          state        whole sign-off
+================= ============ ============================================
+base              signed off   SIGNOFF PASS, 29 checks (``release_run_1p1``);
+                               ``--release`` PASS
+weight            signed off   SIGNOFF PASS, 30 checks (``release_run_1p1``);
+                               ``--release`` PASS
+decision gate     signed off   SIGNOFF PASS, 30 checks (``release_run_1p1``);
+                               ``--release`` PASS
+================= ============ ============================================
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* Spares. The base is laid out again from the frozen RTL with 106
+  clusters of 14 spare cells (1,484 cells, 20,387 um2) on a grid of about
+  188 um: two inverters, a buffer, a hold delay cell, NAND2, NOR2, A21OI,
+  O21AI, MUX2, XOR2, a scan flop with reset and three tie cells. Every row
+  site lies within 206 um of a spare of each kind. Clock leaves hold at
+  most 7 sinks, so each keeps a place for a new flop under the fanout
+  limit of 8.
+* Reset. The synchronized core reset reaches its registers through a
+  planned buffer tree of 5 levels in place of repair's chains: the latest
+  pin at 2.77 ns in place of 5.88 ns, recovery slack +4.57 ns at the slow
+  corner in place of +1.77 ns.
+* Weight revision (ID 0x1C1C0101). The weight field of the output word is
+  W / 128, saturated at 255, in place of W / 256. It is a metal-only
+  change on the routed base: a spare flop, two spare multiplexers and the
+  rewired inverters of the weight field, on Metal1, Metal2, Metal3, Via1
+  and Via2 alone; no cell added, removed, moved or resized.
+* Decision-gate revision (ID 0x1C1C0102). The functional ECO of 1.0 is
+  renewed on the weight-patched RTL and made on the routed weight
+  revision: 200 instances added, 28 gates removed, none moved (228 of the
+  300 allowed).
+* The run records give the worst path of each group for the base, and
+  the integration notes cover the three databases.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure below is from ``release_run_1p1``, which rebuilt the three
+databases from a clean checkout of 26d9d95 and repeated the recorded
+sign-offs exactly.
+
+============================================ ============== ============== ==============
+figure                                       base           weight         decision gate
+============================================ ============== ============== ==============
+setup slack, slow corner, 117 MHz            +0.892 ns      +0.892 ns      +0.892 ns
+hold slack                                   +0.125 ns      +0.125 ns      +0.125 ns
+decision loop slack, slow corner             +1.053 ns      +1.053 ns      +1.051 ns
+symbol time                                  17,316 cycles  17,316 cycles  17,316 cycles
+die                                          5,006,176 um2  5,006,176 um2  5,006,176 um2
+utilization                                  52.37%         52.37%         52.44%
+static drop VDD / VSS                        0.20% / 0.16%  0.21% / 0.16%  0.21% / 0.16%
+power on the workload (estimate)             117.7 mW       117.8 mW       117.9 mW
+idle share of cell power (estimate)          3.4%           3.4%           3.6%
+spare cells                                  1,484          3 used         none used
+instances changed                            --             0              228 of 300
+masks changed against the base               --             5              all, new cells
+============================================ ============== ============== ==============
+
+Open items
+~~~~~~~~~~
+
+None: the three whole sign-offs pass, every own check passes, and
+``signoff run --release`` passed on the three configurations (29, 30 and 30 checks). The project keeps no pending
+list.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Spare clusters lie about 190 um apart, so the weight revision's flop is
+  110 um and its saturation multiplexer 140 um from their logic; the
+  flop's reset leaf is at the fanout limit of 8.
+* The frozen table of the weight revision names the used spare flop by
+  its cluster number in the base's placement (``spare_55_flop``), and the
+  decision-gate table names the 28 removed gates by the base's synthesis;
+  both lists must be renewed whenever the base is laid out or synthesized
+  again.
+* The memory clock leads reach down to 0.748 ns, inside the 0.8 +- 0.2 ns
+  window with 0.148 ns to spare.
+* ``own_spares`` asks an always-on tree's leaves to reach a spare flop
+  only within 230 um of always-on registers, and always-on leaves lie
+  only in the central band.
+* The reset tree's limits (at most 8 loads on a net, 7 reset pins on a
+  leaf) are reported by the layout flow and not by a check of their own;
+  the weight revision's new flop takes an eighth pin on its reset leaf.
+* Of the decision-gate revision: three scan links of 686, 886 and 1,054 um
+  that balance the chains, and the threshold's third copy on clock leaves
+  510 to 688 um from its logic, since the ECO's rule that a configuration
+  copy joins a leaf of copies first found room there only; it uses no
+  spare cell.
+* Metal density is not checked: the sign-off's DRC says so in a note in
+  every whole run and release run of the three databases, and no other
+  run of this project checks it.
+* Two clock-gate mutants survive: a root gate held open changes only
+  power, and the testbench may not look inside the block.
+* The channels between bank rows are 200 um wide, since global routing
+  failed at 100 um.
+* The IR figure assumes the chip's TopMetal2 straps every 150 um, as the
+  integration notes state.
+* The hand-off SPEFs use the kit's nominal extraction rules at both
+  corners, and the timing views leave out path exceptions with -through or
+  -to, so they are tighter than the block.
+* The synthesized base has 51,240 cells, 1.6 times the statement of
+  work's estimate of 32,000, and the placed base 61,835 with scan, the
+  trees, repair and the spares; the specification's cell plan gives the
+  reasons by unit.
+* The combiner and the slicer each hold a copy of the same block of RTL,
+  left as two copies since the RTL freeze.
+
 Release 1.0
 -----------
 
@@ -27,7 +148,7 @@ adds 198 instances, removes 42 base gates left without loads and moves
 none. Its ports, outline, pins and supplies are those of the base.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 Every figure below is from ``release_run``, which rebuilt both revisions
 from a clean checkout and repeated the recorded sign-offs exactly.
@@ -48,14 +169,14 @@ changed instances of the ECO          none               240 of 300
 ===================================== ================== ==================
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` passed on both configurations: the base with 29
 checks and the decision-gate revision with 30 (``release_run`` record). No
 item is open, and ``signoff/pending`` is empty.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Two clock-gate mutants survive: a root gate held open changes only
   power, and the testbench may not look inside the block.

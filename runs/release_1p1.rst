@@ -131,7 +131,9 @@ and changes connections only.
   and ``spare_98_mux2`` adds the ID's bit 0 for address 0.
 
 All new wire is on Metal2 and Metal3 with Via1 and Via2; the clock
-branch too, since the held Metal4 is out of reach. The router reported no
+branch too, since the held Metal4 is out of reach. Metal1 changes where a
+Via1 lands on a rewired pin (its Metal1 enclosure) and where the tie stubs
+of the used spares' inputs were taken off: 4 shapes removed, 7 added. The router reported no
 violation, the antenna check no net over its ratio.
 
 =============================================== ==========================================
@@ -141,7 +143,7 @@ equivalence with the patched RTL (make metal)   EQUIVALENT
 cone matcher against the weight synthesis       0 new registers, 0 changed endpoints
 same matcher on the base, seen to fail          1 new register, 9 changed endpoints
 cells added, removed, moved, resized            0, 0, 0, 0 (one renamed)
-changed layers (own check)                      Metal2, Metal3, Via1, Via2
+changed layers (own check)                      Metal1, Metal2, Metal3, Via1, Via2
 held layers Via3 to TopMetal1                   unchanged; the check fails on a DEF with
                                                 one Metal4 via moved
 =============================================== ==========================================
@@ -157,7 +159,9 @@ clean.
 
 The own checks of the weight revision ran one by one with the settings of
 ``make own_metal``, on the parasitics of ``signoff_metal_1p1``, and all
-passed: no cell changed, changed layers as above, scan through 8 chains
+passed: no cell changed, changed layers as above (an earlier version of
+this record left Metal1 out of that list; the same check in the release
+run, on a DEF of the same content, names it), scan through 8 chains
 of 8,363 flops (the new flop in chain 4, 1,178 long), reset, utilization
 52.37%, power (idle 2.88 mW, full load 85.84 mW, idle share 3.4%, the
 patched copy's cases), memory clock leads 0.748 to 0.944 ns and loop slack

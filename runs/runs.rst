@@ -228,6 +228,26 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS (30, frozen included); own checks pass
+   * - release_run_1p1
+     - 09440ab and both patches
+     - 26d9d95
+     - make THREADS=8 signoff, clean checkout, 132 min
+     - +0.892 ns
+     -  
+     - +0.125 ns
+     - 0
+     - 0
+     - SIGNOFF PASS on all three (29, 30, 30); own checks pass
+   * - release_base_1p1, release_metal_1p1, release_eco_1p1
+     - 09440ab and both patches
+     - 26d9d95
+     - signoff run --release
+     -  
+     -  
+     -  
+     -  
+     - 0
+     - SIGNOFF PASS (29, 30, 30)
 
 Records:
 
@@ -242,3 +262,4 @@ Records:
 * Base on the outline at 52%
 * Release run
 * Release 1.1: spares, base, weight and decision-gate revisions
+* Release run of 1.1
