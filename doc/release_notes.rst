@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit that first carries these notes. It differs from commit 26d9d95, on
+Release 1.1 is commit 42382af. It differs from commit 26d9d95, on
 which the release run was made, only in documents and run records. It
 delivers Bazarduzu-ICIC as a hard block in IHP SG13G2 in three stacked
 databases, each with its GDS, abstract LEF, Liberty views at the slow and
