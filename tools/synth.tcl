@@ -23,10 +23,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1
-read_sdc -read_dir /opt/signoff constraints/bazarduzu_icic.sdc
+# the grade's constraints come from SYNTH_SDC, and its options from
+# SYNTH_OPTIONS; the base takes neither
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/bazarduzu_icic.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # build
-synthesize -stages $out/hints
+synthesize -stages $out/hints {*}[expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : {}}]
 write_hints $out/hints
 report_results
 report_checks -path_count 1 > $out/worst_path.txt
