@@ -17,8 +17,9 @@ include tools/flow.mk
 include tools/signoff.mk
 include tools/eco.mk
 include tools/metal.mk
+include tools/grade.mk
 
-all: synth equivalence gds handoff metal eco
+all: synth equivalence gds handoff metal eco grade grade-equivalence
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -30,14 +31,15 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
-handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff
+handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff grade-handoff
 
 place-check: $(PNR_DIR)/check_place.done
 equivalence-place: $(EQ_PLACE_PASS)
 
 # own checks of the layout
+OWN_UTILIZATION_CEILING ?=
 own_utilization:
-	python3 scripts/placed_utilization.py --def $(OWN_DEF) --lef $(OWN_LEF)
+	python3 scripts/placed_utilization.py --def $(OWN_DEF) --lef $(OWN_LEF) $(if $(OWN_UTILIZATION_CEILING),--ceiling-pct $(OWN_UTILIZATION_CEILING))
 
 .PHONY: own_spares
 own_spares:
@@ -129,7 +131,27 @@ own_base:
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
 
-# sign-off of the three databases, then the own checks of each on its parasitics
+# own checks of the 140 MHz grade, on the parasitics of its sign-off
+# The bench runs at the grade's period for power, and the grade's abstract
+# must match the base's in size, pins and supply pins.
+GRADE_OWN_DIR := $(GRADE_DIR)/own
+GRADE_PARASITICS ?= build/signoff/bazarduzu_icic_140/parasitics
+GRADE_OWN := OWN_DIR=$(GRADE_OWN_DIR) OWN_NETLIST=$(GRADE_PNR_DIR)/5_final.v OWN_DEF=$(GRADE_PNR_DIR)/5_final.def \
+  OWN_SDC=$(GRADE_SDC) OWN_IDLE_RUN='+test=idle +period_ns=7.142' OWN_LOAD_RUN='+test=workload +period_ns=7.142' \
+  OWN_PARASITICS=$(GRADE_PARASITICS) OWN_UTILIZATION_CEILING=52.9 \
+  LOOP_NETLIST=$(GRADE_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_SDC)
+
+.PHONY: own_grade own_abstract
+own_abstract:
+	python3 scripts/compare_abstract.py --reference $(PNR_DIR)/handoff/bazarduzu_icic.lef \
+	  --candidate $(GRADE_PNR_DIR)/handoff/bazarduzu_icic.lef
+
+own_grade:
+	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract; do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_OWN) || failed=1; \
+	done; exit $$failed
+
+# sign-off of the four databases, then the own checks of each on its parasitics
 # every step runs, so that each miss is printed, and the target fails if
 # any of them failed; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_DIR := build/signoff/bazarduzu_icic
@@ -139,7 +161,9 @@ signoff: all
 	signoff run signoff/bazarduzu_icic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || failed=1; \
 	signoff run signoff/bazarduzu_icic_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_metal || failed=1; \
 	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_eco || failed=1; \
+	signoff run signoff/bazarduzu_icic_140.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140 || failed=1; \
 	$(MAKE) --no-print-directory own_base OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_metal METAL_PARASITICS=$(SIGNOFF_DIR)_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_grade GRADE_PARASITICS=$(SIGNOFF_DIR)_140/parasitics || failed=1; \
 	exit $$failed

@@ -139,6 +139,7 @@ set sram_clock_buffer_delay 0.15
 set clock_wire_delay 0.0004
 set gate_delay_buffer sg13g2_buf_4
 set gate_delay_limit 12
+set gate_port_tap 0
 
 # routing
 set signal_layers Metal2-Metal5
@@ -152,3 +153,10 @@ set antenna_rounds 3
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# speed grade
+# FLOW_GRADE names a faster grade of the base, whose settings come from a
+# file of its own; the base and its revisions read none of them
+if {[info exists ::env(FLOW_GRADE)]} {
+  source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}

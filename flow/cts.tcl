@@ -164,6 +164,9 @@ foreach gate_net [lsort -unique [lmap item $memory_pins {lindex $item 3}]] {
     set upstream [lindex $item 0]
     if {[lindex $item 1] <= $clock_arrival_now - $need} break
   }
+  if {$upstream eq "" && $gate_port_tap} {
+    set upstream [[$block findBTerm core_clk] getNet]
+  }
   if {$upstream eq ""} continue
   set registers [lsort -unique $registers]
   set before [mean_arrival $registers]

@@ -79,6 +79,11 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
+# a grade of the base takes the base's core, whatever its own cells need
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  puts [format "floorplan: core %.2f x %.2f um as given, not by the area" $core_width $core_height]
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x0 $margin_x
@@ -174,6 +179,36 @@ read_constraints 0
 source $flow_dir/pdn.tcl
 
 # pins
+# a grade of the base takes each signal pin's layer, place and size from the
+# base's floorplan; every signal port must be found there
+proc copy_pins {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "floorplan: no PINS section in $def_file"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set copied {}
+  foreach entry [regexp -all -inline {\- \S+ \+ NET[^;]*;} $pins] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+        $entry -> name layer x0 y0 x1 y1 x y]} {
+      error "floorplan: pin entry not understood: $entry"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+    lappend copied $name
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $copied} {
+      error "floorplan: pin [$bterm getName] is not in $def_file"
+    }
+  }
+  puts "floorplan: [llength $copied] pins copied from $def_file"
+}
+
 # each branch's column bits enter beside its channel, the north branch of
 # a channel above the south one
 proc branch_ports {branch} {
@@ -214,7 +249,11 @@ set above_y0 [expr {$band_middle + $output_channel / 2 + $output_height + $macro
 set_io_pin_constraint -pin_names {ahb_* fabric_clk} -region right:$above_y0-$band_pins_y1
 set below_y1 [expr {$band_middle - $output_channel / 2 - $output_height - $macro_halo}]
 set_io_pin_constraint -pin_names {test_mode scan_*} -region right:$band_pins_y0-$below_y1
-place_pins -hor_layers $pin_layer -ver_layers Metal4 -min_distance 1 -min_distance_in_tracks
+if {[info exists pin_source]} {
+  copy_pins $pin_source
+} else {
+  place_pins -hor_layers $pin_layer -ver_layers Metal4 -min_distance 1 -min_distance_in_tracks
+}
 
 report_design_area
 write_db $results_dir/1_floorplan.odb

@@ -9,6 +9,7 @@ import sys
 from verilog_netlist import Netlist, NetlistError, is_output, pin_directions
 
 MEMORY_INPUT = re.compile(r"^([AB])_(ADDR|DIN|MEN|WEN|REN)(\[\d+\])?$")
+NUMBER = r"(-?[\d.]+(?:e-?\d+)?)"
 
 
 def fail(message):
@@ -62,8 +63,13 @@ def main():
     parser.add_argument("--lead-corner", default="slow")
     parser.add_argument("--lead-ns", type=float, default=0.8)
     parser.add_argument("--lead-tolerance-ns", type=float, default=0.2)
+    parser.add_argument("--hold-corner", default="fast")
+    parser.add_argument("--clock-slew-limit-ns", type=float)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    for corner in (arguments.lead_corner, arguments.hold_corner):
+        if corner not in [given[0] for given in arguments.corner]:
+            fail(f"no corner {corner} to judge at")
 
     # arrivals at each corner, side by side
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_arrival.tcl")
@@ -87,7 +93,7 @@ def main():
     if not groups:
         fail("no memory clock pin with registers at its inputs")
 
-    print(f"clock skew: layout {arguments.layout}, netlist {arguments.netlist}, arrivals without derates")
+    print(f"clock skew: layout {arguments.layout}, netlist {arguments.netlist}, arrivals and slews without derates, margins with them")
     failed = False
     for corner, spef, libs in arguments.corner:
         log_path = os.path.join(arguments.out, f"{corner}.log")
@@ -105,13 +111,23 @@ def main():
         registers = {}
         memories = {}
         arrival = {}
+        slew = {}
+        margins = {}
         for line in open(os.path.join(arguments.out, f"{corner}.arrivals")):
-            found = re.fullmatch(r"(register|memory) (\S+) (\S+) (-?[\d.]+(?:e-?\d+)?)\n", line)
+            found = re.fullmatch(rf"(register|memory) (\S+) (\S+) {NUMBER} {NUMBER}\n", line)
+            margin = re.fullmatch(rf"(read|hold) {NUMBER} (\S+) (\S+)\n", line)
+            if margin and margin.group(1) not in margins:
+                margins[margin.group(1)] = (float(margin.group(2)), margin.group(3), margin.group(4))
+                continue
             if not found:
                 fail(f"{corner}: unread line '{line.strip()}'")
-            kind, clock, pin, value = found.groups()
+            kind, clock, pin, value, pin_slew = found.groups()
             (registers if kind == "register" else memories).setdefault(clock, []).append(float(value))
             arrival[pin] = float(value)
+            slew[pin] = float(pin_slew)
+        for kind in ("read", "hold"):
+            if kind not in margins:
+                fail(f"{corner}: no {kind} margin in {corner}.arrivals")
         print(f"clock skew: corner {corner}, parasitics {spef}")
         for clock in sorted(registers):
             print(f"clock skew: {corner} {clock}: {len(registers[clock])} register clock pins, {spread(registers[clock])}")
@@ -120,20 +136,37 @@ def main():
 
         # memory clock lead over the registers at its inputs
         leads = []
+        outside = 0
         for pin, drivers in sorted(groups.items()):
             if pin not in arrival or any(f"{register}/CLK" not in arrival for register in drivers):
                 fail(f"{corner}: no arrival for {pin} or for one of its {len(drivers)} registers")
             lead = statistics.mean(arrival[f"{register}/CLK"] for register in drivers) - arrival[pin]
             leads.append(lead)
             if corner == arguments.lead_corner and abs(lead - arguments.lead_ns) > arguments.lead_tolerance_ns:
-                failed = True
+                outside += 1
                 print(f"clock skew: {corner} {pin} leads its {len(drivers)} registers by {lead:.3f} ns: FAIL")
         verdict = ""
         if corner == arguments.lead_corner:
-            verdict = f" against {arguments.lead_ns:.1f} +- {arguments.lead_tolerance_ns:.1f} ns: " + ("FAIL" if failed else "PASS")
+            verdict = f" against {arguments.lead_ns:.1f} +- {arguments.lead_tolerance_ns:.1f} ns: " + ("FAIL" if outside else "PASS")
+            failed = failed or outside > 0
         print(f"clock skew: {corner} memory clock lead over their input registers, {len(leads)} pins: {spread(leads)}{verdict}")
-    if arguments.lead_corner not in [corner[0] for corner in arguments.corner]:
-        fail(f"no corner {arguments.lead_corner} to judge the memory clock lead at")
+
+        # clock slew at the same pins
+        worst = max(slew, key=slew.get)
+        verdict = "no limit in the constraints"
+        if arguments.clock_slew_limit_ns is not None:
+            verdict = f"against {arguments.clock_slew_limit_ns:.3f} ns: " + ("FAIL" if slew[worst] > arguments.clock_slew_limit_ns else "PASS")
+            failed = failed or slew[worst] > arguments.clock_slew_limit_ns
+        print(f"clock skew: {corner} worst clock slew {slew[worst]:.3f} ns at {worst}, {verdict}")
+
+        # memory read and hold margins, derates on
+        for kind, judged, check in (("read", arguments.lead_corner, "setup"), ("hold", arguments.hold_corner, "hold")):
+            slack, start, end = margins[kind]
+            verdict = ""
+            if corner == judged:
+                verdict = ": " + ("FAIL" if slack < 0 else "PASS")
+                failed = failed or slack < 0
+            print(f"clock skew: {corner} memory {kind} margin, worst {check} slack {slack:.3f} ns from {start} to {end}{verdict}")
     print(f"clock skew: {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target-pct", type=float, default=52.0)
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
+    parser.add_argument("--ceiling-pct", type=float)
     arguments = parser.parse_args()
 
     try:
@@ -121,6 +122,13 @@ def main():
     print(f"placed utilization: {cells} standard cells and {groups['macro'][0]} macros, {used_area:.0f} um2")
     print(f"placed utilization: {utilization:.2f}% of the core against "
           f"{arguments.target_pct:g} +- {arguments.tolerance_pct:g}%: {'PASS' if met else 'FAIL'}")
+
+    # a grade leaves room for a later ECO below a ceiling of its own
+    if arguments.ceiling_pct is not None:
+        below = round(utilization, 2) <= arguments.ceiling_pct
+        print(f"placed utilization: {utilization:.2f}% against the ceiling of {arguments.ceiling_pct:g}%, "
+              f"{used_area - arguments.ceiling_pct * core_area / 100:+.0f} um2: {'PASS' if below else 'FAIL'}")
+        met = met and below
     sys.exit(0 if met else 1)
 
 
