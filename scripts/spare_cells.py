@@ -348,6 +348,9 @@ def clock_trees(design):
                 elif pin == "CLK" or (master["class"].startswith("BLOCK") and re.fullmatch(r"[AB]_CLK", pin)):
                     sinks.append(instance)
                     memory |= master["class"].startswith("BLOCK")
+                elif master["class"].startswith("CORE ANTENNACELL"):
+                    # a diode from antenna repair counts as a load, not as a sink
+                    continue
                 else:
                     raise ValueError(f"clock net {net} drives {instance}/{pin}, neither a tree cell nor a clock pin")
             if sinks:
