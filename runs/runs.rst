@@ -248,6 +248,76 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (29, 30, 30)
+   * - grade_a1
+     - 09440ab
+     - c639a53 (bound 6.8 ns on scan_en)
+     - route, flow
+     - +0.42
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2,620,054 (52.91%, over the 52.9% ceiling)
+   * - grade_a2
+     - 09440ab
+     - scan_en bound 8.0 ns
+     - route, flow
+     - +0.23
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2,600,067 (52.50%), leads down to 0.561 ns
+   * - grade_a3
+     - 09440ab
+     - gates onto the port net
+     - route, flow
+     - +0.40
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 2,603,776 (52.58%), leads up to 1.195 ns
+   * - grade_a4
+     - 09440ab
+     - port net only without room
+     - route, flow
+     - +0.42
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2,601,720 (52.54%), leads up to 1.008 ns
+   * - grade_a5
+     - 09440ab
+     - c639a53, lead aim 0.7 ns
+     - route, flow
+     - +0.25
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2,605,252 (52.61%), leads 0.637 to 0.919 ns
+   * - grade_a6
+     - 09440ab
+     - lead aim 0.75 ns
+     - route, flow
+     - +0.38
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2,600,633 (52.51%), leads up to 1.012 ns
+   * - signoff_grade_140
+     - 09440ab
+     - c639a53
+     - whole sign-off, --record
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - SIGNOFF PASS (29); make own_grade passes
 
 Records:
 
@@ -263,3 +333,4 @@ Records:
 * Release run
 * Release 1.1: spares, base, weight and decision-gate revisions
 * Release run of 1.1
+* 140 MHz grade of the base

@@ -21,6 +21,28 @@ bazarduzu_icic,setup_slack_ns,0.891672
 bazarduzu_icic,synth_cells,51240
 bazarduzu_icic,timed_endpoints,50928
 bazarduzu_icic,wire_length_um,4.35463e+06
+bazarduzu_icic_140,bench_busy1_end_ns,124876
+bazarduzu_icic_140,bench_busy1_start_ns,1185
+bazarduzu_icic_140,bench_busy2_end_ns,288571
+bazarduzu_icic_140,bench_busy2_start_ns,164880
+bazarduzu_icic_140,bench_busy_end_ns,245226
+bazarduzu_icic_140,bench_busy_start_ns,854
+bazarduzu_icic_140,bench_idle_end_ns,164880
+bazarduzu_icic_140,bench_idle_start_ns,125591
+bazarduzu_icic_140,bench_symbol_cycles,17316
+bazarduzu_icic_140,cell_area_um2,1.06803e+06
+bazarduzu_icic_140,core_area_um2,4.95232e+06
+bazarduzu_icic_140,die_area_um2,5.00618e+06
+bazarduzu_icic_140,excepted_endpoints,17378
+bazarduzu_icic_140,exceptions,31
+bazarduzu_icic_140,hold_slack_ns,0.112398
+bazarduzu_icic_140,max_delays_ns,61.8
+bazarduzu_icic_140,period_ns,7.142
+bazarduzu_icic_140,power_mw,140.838
+bazarduzu_icic_140,setup_slack_ns,0.223221
+bazarduzu_icic_140,synth_cells,51598
+bazarduzu_icic_140,timed_endpoints,50928
+bazarduzu_icic_140,wire_length_um,4.3747e+06
 bazarduzu_icic_eco,bench_busy1_end_ns,3631
 bazarduzu_icic_eco,bench_busy1_start_ns,1247
 bazarduzu_icic_eco,bench_busy2_end_ns,51015
