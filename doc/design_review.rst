@@ -342,3 +342,60 @@ remaining parts of the release and what its runs found.
      - grid and IR in ``signoff_eco_1p1``; the guard fails on the first
        build, with 361,932 open pins, the count of the sign-off's grid
        check
+
+Release 1.2
+-----------
+
+A reading of the plan for the 140 MHz grade, with its budgets recomputed
+from the run records and the kit's Liberty, gave rows T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - The plan let the grade take the whole headroom of the 1.1 base,
+       about 31,000 um2 (52.37% to 53.0%). The decision-gate ECO added
+       3,420 um2 (0.07 points) to the base, so the same ECO on a grade built
+       to that allowance gives 53.07% and fails 52 +- 1% on the fixed
+       outline. A chip that needs 140 MHz cannot use the 117 MHz gate
+       revision, since 17,316 cycles then take 148 us.
+     - serious
+     - The grade stays at or below 52.9%, about 26,000 um2 (2.5%) of cells
+       over the base's.
+     - ``own_utilization`` in ``make own_grade``, failing above 52.9%; it
+       failed the first attempt (``grade_a1``, 52.91%) and passes the grade
+       at 52.61%
+   * - T2
+     - The plan gave the register-to-output slack at 140 MHz as +1.28 ns;
+       it is +2.394 - 1.405 + 0.042 = +1.03 ns.
+     - minor
+     - Corrected.
+     - worst register-to-output path in the grade's sign-off record
+   * - T3
+     - The SRAM read budget used the Liberty's 6.4 to 6.6 ns without the 5%
+       derate. With 6.84 ns and the base's 0.39 ns of wire and setup,
+       +0.5 ns remains at a 0.8 ns lead and +0.3 ns at 0.6 ns, not 1.0 ns.
+     - minor
+     - Corrected; the lead stays at 0.8 +- 0.2 ns.
+     - ``own_clock`` on the grade: memory leads, the read margin at the
+       slow corner and the memories' input hold margin at the fast corner,
+       at 7.142 ns
+   * - T4
+     - The plan said the table path passes at 117 MHz only because its
+       capture clock is about 1.5 ns late. The required time of 9.77 ns
+       holds the mean insertion delay, which the launch clock shares, and
+       the tree's skew is bounded at 0.15 ns. Repair closed the path, and
+       timing repair added about 49,000 um2 of cells, more than the grade's
+       whole allowance.
+     - minor
+     - Corrected: arithmetic structure at synthesis is the first fix, and
+       each worst path's launch and capture latency is recorded.
+     - the grade's run record: table path depth before and after
+       synthesis, and the worst path of each group with its launch and
+       capture latency

@@ -377,6 +377,76 @@ tree beside the configuration copies. For that, the clock tree leaves that
 drive the configuration copies hold at most 6 sinks, with at least 10 such
 leaves on ``core_clk`` and 5 on ``fabric_clk``.
 
+140 MHz grade
+-------------
+
+A demodulator whose symbol buffer grants the canceller 125 us a symbol
+needs the core at 140 MHz: 17,500 cycles of 7.142 ns. The 140 MHz grade is
+the frozen RTL laid out again for that clock. Ports, registers, ID
+(0x1C1C0100), memories, testbench and function on every cycle are the
+base's, and so are the outline, the pin places, the supply pins and the
+macro places, so the chip can take either grade in the same place. A symbol
+of the bench's workload takes 17,316 cycles, 123.7 us at 7.142 ns.
+
+================================ ================== ===================
+constraint                       base, 117 MHz      grade, 140 MHz
+================================ ================== ===================
+core_clk period                  8.547 ns           7.142 ns
+setup uncertainty (3%)           0.2565 ns          0.2143 ns
+hold uncertainty                 0.05 ns            0.05 ns
+stream inputs, from the clock    3.4 ns             3.4 ns
+stream outputs, before the clock 4.3 ns             4.3 ns
+AHB-Lite, on fabric_clk          9 ns               9 ns
+scan ports in functional mode    20%, 1.71 ns       20%, 1.43 ns
+crossing bounds                  8.0 ns             6.8 ns
+scan_en between the domains      8.0 ns             8.0 ns
+memory clock lead                0.8 +- 0.2 ns      0.8 +- 0.2 ns
+clock tree skew bound            0.15 ns            0.15 ns
+utilization                      52 +- 1%           52 +- 1%, at most 52.9%
+================================ ================== ===================
+
+The port budgets stay in nanoseconds, because the neighbours' delays do not
+shrink with this block's clock. A stream input therefore has 7.142 - 3.4 -
+0.214 = 3.53 ns inside the block, against 4.89 ns in the base, and a stream
+output 2.63 ns against 3.99 ns. The crossings, the core reset and the held
+configuration and snapshot data are bounded below the shorter period. The
+bound on ``scan_en`` between the domains stays at 8.0 ns: it stands still
+in functional operation, its own domain's budget times every path, and the
+fabric side's input budget of 4 ns would leave a tree to 8,370 pins under
+3 ns below 6.8 ns.
+
+The SRAMs give A_DOUT 6.4 to 6.6 ns after A_CLK in the kit's slow Liberty,
+6.84 ns with the 5% derate. With the 0.8 ns clock lead, 7.142 + 0.8 -
+0.214 - 6.84 = 0.89 ns is left for the wire and the setup of the register
+in front of the pins, which take about 0.39 ns, so about +0.5 ns remains at
+a lead of 0.8 ns and +0.3 ns at 0.6 ns. The lead stays at 0.8 +- 0.2 ns for
+the memories' input hold of about 0.85 ns.
+
+The decision-gate ECO added 3,420 um2 (0.07 points) to the base. It is
+approved only after field trials, and a chip that needs 140 MHz cannot use
+the 117 MHz revision, so the same ECO must fit on the grade within
+52 +- 1%. The grade itself therefore stays at or below 52.9%, about
+26,000 um2 (2.5%) of cells over the base's.
+
+The grade's flow differs from the base's in these steps, and the base
+reads none of its settings:
+
+* Synthesis runs against the grade's constraints. It rebuilds the
+  combiner's table path from ``u_combine.base_table`` to
+  ``u_combine.loop_multiples`` with 27 gates after the register, against
+  43 in the base's netlist.
+* The floorplan takes the base's core (1,879.68 x 2,634.66 um) instead of
+  one sized from the netlist, so the macros land on the base's places, and
+  it copies every signal pin's layer, place and size from the base's
+  floorplan. The supply grid is the base's.
+* A root clock gate that finds no net with room on the tree above it moves
+  onto the clock port's net, so that its memories can be clocked ahead.
+  The tree aims each memory clock 0.7 ns ahead of its registers, since the
+  routed leads of the grade came out 0.1 to 0.25 ns above the tree's own
+  estimate.
+* Placement, the reset trees, the spare cells, scan and the margins of
+  repair are the base's.
+
 Cell plan
 ---------
 
