@@ -1,16 +1,20 @@
 Integration notes
 =================
 
-Bazarduzu-ICIC is delivered as a hard block in three databases of release
-1.1, all delivered, each with the same outline, pins, supplies and port
-budgets, so the chip takes any one of them. This page gives what the chip
-needs beyond the ports and registers of the interface description.
+Bazarduzu-ICIC is delivered as a hard block in four databases of release
+1.2, each with the same outline, pins, supplies and port budgets, so the
+chip takes any one of them in the same place. Three run at 117 MHz and
+stack on each other; the fourth is a 140 MHz grade of the base. This page
+gives what the chip needs beyond the ports and registers of the interface
+description.
 
 Databases
 ---------
 
-The three stack: each later one is made on the routed database of the one
-before it, and keeps its cells in their places.
+The base, the weight revision and the decision-gate revision stack: each
+later one is made on the routed database of the one before it, and keeps
+its cells in their places. The 140 MHz grade is laid out anew from the
+frozen RTL and stands beside the base.
 
 ================= ============ ===========================================================
 database          ID           made from, and what differs
@@ -28,10 +32,13 @@ decision gate     0x1C1C0102   the routed weight revision, by a functional ECO:
                                CTRL.ENABLE is 0, and takes effect from the next symbol.
                                With DECISION_GATE at its reset value of 0 the output
                                equals the weight revision's
+140 MHz grade     0x1C1C0100   the frozen RTL, synthesized and laid out for core_clk at
+                               7.142 ns on the base's outline, pins, supply pins and
+                               macro places; function and registers are the base's
 ================= ============ ===========================================================
 
 The weight field sits in bits 31 to 24 of ``out_data``; the soft values in
-bits 23 to 0 are the same in all three. A channel power of 32,768 or more
+bits 23 to 0 are the same in all four. A channel power of 32,768 or more
 saturates the field in the weight and decision-gate revisions, where the
 base saturates at 65,536. The ID register tells the revisions apart.
 
@@ -40,12 +47,33 @@ removes 28 of its gates that were left without loads; it moves none. Its
 constraints come from its patched copy and differ only in the crossing of
 the new configuration register.
 
+140 MHz grade
+-------------
+
+The grade is a drop-in for the base. Its die (1,889.28 x 2,649.78 um), every
+signal pin's layer, place and shape, and the TopMetal1 supply straps are the
+base's, which the project's own comparison of the two abstracts shows, and
+its function on every cycle is the base's, since both are built from the
+same RTL and each is proved equivalent to it. Its netlist, timing views and
+parasitics are its own, and the chip must take them from the grade's
+hand-off folder. The base and its two revisions may be clocked at up to
+117 MHz (8.547 ns), the grade at up to 140 MHz (7.142 ns); each also runs
+at any slower clock. A workload symbol takes 17,316 cycles, 123.7 us at
+140 MHz against 148.0 us at 117 MHz.
+
+The weight and decision-gate revisions exist for the base only. The grade
+carries its own spare cells (105 clusters, 1,470 cells) and stays at 52.61%
+utilization, below the ceiling of 52.9%, so that the decision-gate ECO
+(about 0.07 points on the base) would still fit within 52 +- 1% if made on
+it.
+
 Views
 -----
 
 ``make handoff`` writes the views of each database into a folder of its
-own: ``build/pnr/handoff`` (base), ``build/metal/pnr/handoff`` (weight) and
-``build/eco/pnr/handoff`` (decision gate).
+own: ``build/pnr/handoff`` (base), ``build/metal/pnr/handoff`` (weight),
+``build/eco/pnr/handoff`` (decision gate) and ``build/grade/pnr/handoff``
+(140 MHz grade, whose functional SDC is ``bazarduzu_icic_140.sdc``).
 
 ===================================== ============================================
 file                                  contents
@@ -114,7 +142,8 @@ the ID's bit 0.
 Clocks and resets
 -----------------
 
-``core_clk`` (117 MHz) enters on the west edge in the central band, and
+``core_clk`` (117 MHz, or 140 MHz for the grade) enters on the west edge
+in the central band, and
 ``fabric_clk`` (50 MHz) on the east edge. They are asynchronous to each
 other. In scan shift both run at 20 MHz. The block's port budgets count from
 the mean clock arrival at its registers, which the chip's clock tree must
@@ -133,6 +162,23 @@ fast         0.731 ns       0.244 ns       0.731 ns       0.244 ns       0.731 n
 The spread of ``core_clk`` over its registers is 0.46 ns at the slow
 corner in all three. The SRAM clocks are tapped 0.75 to 0.95 ns ahead of
 their input registers there.
+
+The grade's mean insertion delays, from ``signoff_grade_140`` and its own
+clock check, and their difference from the base's:
+
+============ ============== ============== ============== ==============
+corner       core_clk,      against the    fabric_clk,    against the
+             grade          base           grade          base
+============ ============== ============== ============== ==============
+slow         1.729 ns       +0.019 ns      0.559 ns       -0.015 ns
+typical      1.104 ns       +0.017 ns      0.352 ns       -0.009 ns
+fast         0.749 ns       +0.018 ns      0.240 ns       -0.004 ns
+============ ============== ============== ============== ==============
+
+The grade's ``core_clk`` spreads over 0.261 ns of its registers at the slow
+corner, and its SRAM clocks lead their input registers by 0.62 to 0.91 ns.
+A chip tree balanced to the base's insertion delay is within 0.02 ns of the
+grade's.
 
 ``core_rst_n`` may be asserted at any time and is released through the
 block's own synchronizer, which drives a buffer tree of 5 levels to the
@@ -175,8 +221,27 @@ VDD            0.20% (2.44 mV)  0.21% (2.46 mV)  0.21% (2.46 mV)  2.79% of the 3
 VSS            0.16% (1.93 mV)  0.16% (1.95 mV)  0.16% (1.95 mV)  2.84% of the 3% budget
 ============== ================ ================ ================ ===========================
 
+At 140 MHz the grade draws more current through the same straps and feed
+points. Its drop is 0.24% (2.93 mV) on VDD and 0.20% (2.42 mV) on VSS
+(``signoff_grade_140``), which leaves 2.76% and 2.80% of the 3% budget to
+the chip's grid.
+
 A chip grid with fewer straps, or one that feeds the block elsewhere, must
 recompute the block's share.
+
+Metal fill
+----------
+
+None of the four databases carries metal fill. Its GDS holds the cells'
+own shapes, the routing and the supply grid, and the filler cells in the
+rows hold only their supply rails. The sign-off's DRC does not check
+density and says so in a note, so the block's metal density is
+unchecked. The abstract blocks every used layer over the whole die, which
+keeps the chip's router out. The chip's fill may enter the outline only as
+the kit's density fill run on the merged GDS, spaced from the block's shapes
+by the kit's rules. No SPEF of the block holds that fill's capacitance, so
+the chip's timing must be run again with the fill extracted, against the
+block's setup slack of +0.892 ns (base) and +0.223 ns (grade).
 
 Test
 ----
@@ -185,22 +250,23 @@ Scan has 8 chains. A chain's input is ``scan_in[i]`` and its output
 ``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 ``fabric_clk``.
 
-========= ============= ============= ==============
-chain     base          weight        decision gate
-========= ============= ============= ==============
-0 to 3    1,177 each    1,177 each    1,180 each
-4         1,177         1,178         1,180
-5         1,177         1,177         1,180
-6         1,172         1,172         1,179
-7         128           128           137
-all       8,362         8,363         8,396
-========= ============= ============= ==============
+========= ============= ============= ============== ==============
+chain     base          weight        decision gate  140 MHz grade
+========= ============= ============= ============== ==============
+0 to 3    1,177 each    1,177 each    1,180 each     1,177 each
+4         1,177         1,178         1,180          1,177
+5         1,177         1,177         1,180          1,177
+6         1,172         1,172         1,179          1,172
+7         128           128           137            128
+all       8,362         8,363         8,396          8,362
+========= ============= ============= ============== ==============
 
 The weight revision's new flop, ``u_output_unit.divisor[11][7]``, is in
 chain 4 between ``u_output_unit.shift_q[11][5]`` and
 ``u_output_unit.word[23]``. The decision-gate revision's 33 flops join
 every chain; three of its scan links, of 686, 886 and 1,054 um, balance
-the core chains. The 106 unused spare flops are on no chain. Each
+the core chains. The 106 unused spare flops (105 in the grade) are on no
+chain. Each
 database's chains were shifted in simulation on its final netlist (own
 check ``own_scan``).
 
@@ -217,17 +283,21 @@ activity of the final netlist, from the testbench's idle and sustained
 runs; the decision-gate revision runs with the gate enabled (THRESHOLD
 32).
 
-=============================== ============== ============== ==============
-figure                          base           weight         decision gate
-=============================== ============== ============== ==============
-total, SRAMs included           117.7 mW       117.8 mW       117.9 mW
-SRAMs (kit's typical view)      33.6 mW        33.6 mW        33.6 mW
-standard cells at full load     85.82 mW       85.84 mW       85.74 mW
-standard cells while idle       2.88 mW        2.88 mW        3.04 mW
-idle share (limit 15%)          3.4%           3.4%           3.6%
-=============================== ============== ============== ==============
+=============================== ============== ============== ============== ==============
+figure                          base           weight         decision gate  140 MHz grade
+=============================== ============== ============== ============== ==============
+clock                           117 MHz        117 MHz        117 MHz        140 MHz
+total, SRAMs included           117.7 mW       117.8 mW       117.9 mW       140.8 mW
+SRAMs (kit's typical view)      33.6 mW        33.6 mW        33.6 mW        40.1 mW
+standard cells at full load     85.82 mW       85.84 mW       85.74 mW       103.03 mW
+standard cells while idle       2.88 mW        2.88 mW        3.04 mW        3.46 mW
+idle share (limit 15%)          3.4%           3.4%           3.6%           3.4%
+=============================== ============== ============== ============== ==============
 
 Every figure is an estimate, since it rests on the typical corner alone
 and the SRAM figure on the kit's typical view. The runs that gave them are
 ``signoff_base_1p1``, ``signoff_metal_1p1`` and ``signoff_eco_1p1`` and the
-own checks on their parasitics.
+own checks on their parasitics, and for the grade ``signoff_grade_140``
+and ``make own_grade``, whose bench runs at 7.142 ns. The grade's
+standard cells take 20% more than the base's at full load, in step with
+the clock, and its idle share stays at the base's.
