@@ -27,9 +27,11 @@ gates after the register         43             27
 arrival, slow corner, no wires   5.765 ns       4.434 ns
 ================================ ============== ==============
 
-After placement the table path had +0.618 ns on ideal clocks, and it was
-not among the worst paths of any later stage. The same netlist served every
-attempt.
+After placement the table path had +0.618 ns on ideal clocks, and on the
+sign-off's parasitics of the grade it has +0.472 ns at 7.142 ns, against
++0.891 ns at 8.547 ns through 43 gates in the base. The timing-driven
+placement of the base kept the table and the slicer close enough, so no
+region or fence was needed. The same netlist served every attempt.
 
 Attempts
 --------
