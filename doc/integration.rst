@@ -235,12 +235,32 @@ Metal fill
 None of the four databases carries metal fill. Its GDS holds the cells'
 own shapes, the routing and the supply grid, and the filler cells in the
 rows hold only their supply rails. The sign-off's DRC does not check
-density and says so in a note, so the block's metal density is
-unchecked. The abstract blocks every used layer over the whole die, which
-keeps the chip's router out. The chip's fill may enter the outline only as
-the kit's density fill run on the merged GDS, spaced from the block's shapes
-by the kit's rules. No SPEF of the block holds that fill's capacitance, so
-the chip's timing must be run again with the fill extracted, against the
+density and says so in a note. The kit's density deck, run once alone on
+the final GDS of the base and of the grade (``run_drc.py
+--density_only``), gives these densities over the whole die:
+
+============ ========= ========= ============
+layer        base      grade     kit's range
+============ ========= ========= ============
+Activ        32.34%    32.36%    35 to 55%
+GatPoly      24.80%    24.74%    at least 15%
+Metal1       25.59%    25.65%    35 to 60%
+Metal2       15.30%    15.35%    35 to 60%
+Metal3       18.87%    19.03%    35 to 60%
+Metal4       18.56%    18.52%    35 to 60%
+Metal5       12.89%    12.81%    35 to 60%
+TopMetal1    5.79%     5.79%     25 to 70%
+============ ========= ========= ============
+
+Every layer but GatPoly lies below the kit's minimum, and the deck also
+flags the fill windows of Activ and Metal1 to Metal5 (AFil.g, M1Fil.h to
+M5Fil.h). The block therefore cannot pass density alone: the chip's fill
+must enter the outline on Activ, Metal1 to Metal5 and TopMetal1, as the
+kit's density fill run on the merged GDS and spaced from the block's
+shapes by the kit's rules. The abstract blocks every used layer over the
+whole die, so the chip's router keeps out, but its fill step must not
+honour those blockages. No SPEF of the block holds the fill's capacitance,
+so the chip's timing must be run again with the fill extracted, against the
 block's setup slack of +0.892 ns (base) and +0.223 ns (grade).
 
 Test

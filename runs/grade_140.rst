@@ -179,3 +179,14 @@ What limits each path:
   the plan's +1.03 ns.
 * Hold: the repair's margin of 0.1 ns at the registers and the input
   ports, and the write data's short wire at the memories.
+
+Density
+-------
+
+The sign-off's DRC leaves density out. The kit's density deck
+(``run_drc.py --density_only`` with 4 threads) ran once on the final GDS of
+the grade (13 minutes) and of the base (14 minutes). Both fail the kit's
+minimum on every layer but GatPoly, since neither carries fill: Activ
+32.4%, Metal1 25.6%, Metal2 15.3%, Metal3 18.9 to 19.0%, Metal4 18.5%,
+Metal5 12.8 to 12.9% and TopMetal1 5.8%, against 35% (25% for TopMetal1).
+The integration notes give both in full and leave the fill to the chip.
