@@ -1,6 +1,138 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds these notes. It differs from commit
+b8785ee, on which the release run was made, only in documents and run
+records. It adds
+a 140 MHz grade of the base to the three databases of release 1.1, which
+are unchanged: make still builds them to the same DEFs from the frozen RTL,
+and each has its hand-off views in a folder of its own.
+
+================= ============ ============================================
+database          state        whole sign-off
+================= ============ ============================================
+base              signed off   SIGNOFF PASS, 29 checks (``release_run_1p2``);
+                               ``--release`` PASS (30)
+weight            signed off   SIGNOFF PASS, 30 checks (``release_run_1p2``);
+                               ``--release`` PASS (31)
+decision gate     signed off   SIGNOFF PASS, 30 checks (``release_run_1p2``);
+                               ``--release`` PASS (31)
+140 MHz grade     signed off   SIGNOFF PASS, 29 checks (``release_run_1p2``);
+                               ``--release`` PASS (30)
+================= ============ ============================================
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* 140 MHz grade. The frozen RTL (09440ab) is synthesized against the
+  grade's constraints (core_clk at 7.142 ns, 0.2143 ns setup uncertainty,
+  port budgets in nanoseconds as in the base) and laid out on the base's
+  core, macro places, pins and supply grid. Its ID, registers, memories
+  and function are the base's.
+* Synthesis. At the grade's period synthesis builds the combiner's table
+  path in 27 gates after the register, against 43 in the base's netlist,
+  for 1,044 um2 more area; the path has +0.472 ns at sign-off. No RTL was
+  regrouped.
+* Placement and repair are the base's, with the same margins. The cells
+  grow by 11,606 um2 (1.1%) over the base's, to 52.61% utilization, below
+  the ceiling of 52.9% that keeps room for the decision-gate ECO.
+* Tree. A root clock gate with no room on the tree above it moves onto the
+  clock port's net, and the tree aims the memory clocks 0.7 ns ahead of
+  their registers, since the grade's routed leads came out 0.1 to 0.25 ns
+  above the tree's estimate. The skew bound is the base's 0.15 ns.
+* Constraints. The crossings are bounded at 6.8 ns, below the shorter
+  period; the bound on scan_en between the domains stays at the base's
+  8.0 ns, which keeps its buffer tree at the base's size.
+* Own checks. ``make own_grade`` adds a utilization ceiling, the
+  memories' read and hold margins and the worst clock slew to the clock
+  check, and a comparison of the grade's abstract with the base's. CI adds
+  the grade's bench at 7.142 ns, its placement checks, its early sign-off
+  and its floorplan check.
+* The block's density was measured once with the kit's deck: without fill
+  it is below the kit's minimum on Activ and Metal1 to TopMetal1.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure below is from ``release_run_1p2``, which rebuilt the four
+databases from a clean checkout of b8785ee and repeated the recorded
+sign-offs exactly; the final DEFs of the three 1.1 databases are those of
+release 1.1.
+
+============================================ ============== ============== ============== ==============
+figure                                       base           weight         decision gate  140 MHz grade
+============================================ ============== ============== ============== ==============
+clock                                        117 MHz        117 MHz        117 MHz        140 MHz
+setup slack, slow corner                     +0.892 ns      +0.892 ns      +0.892 ns      +0.223 ns
+hold slack                                   +0.125 ns      +0.125 ns      +0.125 ns      +0.112 ns
+decision loop slack, slow corner             +1.053 ns      +1.053 ns      +1.051 ns      +0.479 ns
+symbol time                                  17,316 cycles  17,316 cycles  17,316 cycles  17,316 cycles
+die                                          5,006,176 um2  5,006,176 um2  5,006,176 um2  5,006,176 um2
+utilization                                  52.37%         52.37%         52.44%         52.61%
+static drop VDD / VSS                        0.20% / 0.16%  0.21% / 0.16%  0.21% / 0.16%  0.24% / 0.20%
+power on the workload (estimate)             117.7 mW       117.8 mW       117.9 mW       140.8 mW
+idle share of cell power (estimate)          3.4%           3.4%           3.6%           3.4%
+memory clock lead, slow corner               0.75 to 0.94   0.75 to 0.94   0.75 to 0.95   0.62 to 0.91
+                                             ns             ns             ns             ns
+============================================ ============== ============== ============== ==============
+
+Open items
+~~~~~~~~~~
+
+None: the four whole sign-offs pass, every own check passes, and
+``signoff run --release`` passed on the four configurations (30, 31, 31 and 30 checks). The project keeps no pending
+list.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The block carries no metal fill, and the kit's density deck finds every
+  layer but GatPoly below its minimum in the base and the grade (Metal5
+  12.9%, TopMetal1 5.8%), so the chip's fill must enter the outline. The
+  sign-off's DRC does not check density.
+* The grade's memory read margin is +0.223 ns, since one bank's clock leads
+  its registers by 0.623 ns, near the short end of 0.8 +- 0.2 ns. The
+  grade's tree aims the memory clocks at 0.7 ns because its routed leads
+  came out 0.1 to 0.25 ns above the tree's own estimate; the tree taps
+  whole buffer stages, so a lead moves in steps of 0.1 to 0.2 ns.
+* One root clock gate of the grade (``u_gate_branch[3]``) hangs on the
+  clock port's own net, since the tree above it had no room left.
+* The grade's worst clock slew, 0.441 ns at a bank's clock pin at the slow
+  corner, is judged only against the kit's Liberty limit; the constraints
+  set no clock slew limit.
+* The weight and decision-gate revisions exist for the base only. The grade
+  stays below 52.9% so that the decision-gate ECO would fit on it.
+* Spare clusters lie about 190 um apart, so the weight revision's flop is
+  110 um and its saturation multiplexer 140 um from their logic; the
+  flop's reset leaf is at the fanout limit of 8.
+* The frozen tables of the weight and decision-gate revisions name the used
+  spare flop by its cluster number and the removed gates by the base's
+  synthesis; both must be renewed whenever the base is laid out or
+  synthesized again.
+* ``own_spares`` asks an always-on tree's leaves to reach a spare flop
+  only within 230 um of always-on registers. The reset tree's limits are
+  reported by the layout flow and not by a check of their own.
+* Of the decision-gate revision: three scan links of 686, 886 and 1,054 um
+  that balance the chains, and the threshold's third copy on clock leaves
+  510 to 688 um from its logic; it uses no spare cell.
+* Two clock-gate mutants survive in every database: a root gate held open
+  changes only power, and the testbench may not look inside the block.
+* The channels between bank rows are 200 um wide, since global routing
+  failed at 100 um.
+* The IR figure assumes the chip's TopMetal2 straps every 150 um, as the
+  integration notes state.
+* The hand-off SPEFs use the kit's nominal extraction rules at both
+  corners, and the timing views leave out path exceptions with -through or
+  -to, so they are tighter than the block.
+* The synthesized base has 51,240 cells and the grade 51,598, 1.6 times the
+  statement of work's estimate of 32,000; the specification's cell plan
+  gives the reasons by unit.
+* The combiner and the slicer each hold a copy of the same block of RTL,
+  left as two copies since the RTL freeze.
+
 Release 1.1
 -----------
 

@@ -318,6 +318,26 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS (29); make own_grade passes
+   * - release_run_1p2
+     - 09440ab and both patches
+     - b8785ee
+     - make THREADS=8 signoff, clean clone
+     -  
+     -  
+     - +0.112 ns
+     - 0
+     - 0
+     - SIGNOFF PASS on all four (29, 30, 30, 29); own checks pass
+   * - release_base_1p2, release_metal_1p2, release_eco_1p2, release_grade_1p2
+     - 09440ab and both patches
+     - b8785ee
+     - signoff run --release
+     -  
+     -  
+     -  
+     -  
+     - 0
+     - SIGNOFF PASS (30, 31, 31, 30)
 
 Records:
 
@@ -334,3 +354,4 @@ Records:
 * Release 1.1: spares, base, weight and decision-gate revisions
 * Release run of 1.1
 * 140 MHz grade of the base
+* Release run of 1.2
