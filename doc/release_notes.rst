@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds these notes. It differs from commit
+Release 1.2 is commit 6a97b1b. It differs from commit
 b8785ee, on which the release run was made, only in documents and run
 records. It adds
 a 140 MHz grade of the base to the three databases of release 1.1, which
