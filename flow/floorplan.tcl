@@ -79,13 +79,23 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
-# a grade of the base takes the base's core, whatever its own cells need
-if {[info exists core_size]} {
-  lassign $core_size core_width core_height
-  puts [format "floorplan: core %.2f x %.2f um as given, not by the area" $core_width $core_height]
-}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+# a grade of the base takes the base's core, whatever its own cells need:
+# the base's die less the same margins
+if {[info exists outline_source]} {
+  set channel [open $outline_source]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] ||
+      ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> die_x die_y]} {
+    error "floorplan: no units or rectangular die area from the origin in $outline_source"
+  }
+  set core_width [expr {double($die_x) / $def_units - 2 * $margin_x}]
+  set core_height [expr {double($die_y) / $def_units - 2 * $margin_y}]
+  puts [format "floorplan: core %.2f x %.2f um from the die of %s, not by the area" $core_width $core_height \
+    $outline_source]
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -2,10 +2,9 @@
 set sdc_file constraints/bazarduzu_icic_140.sdc
 
 # outline, macros and pins as the base
-# The core is the base's (1879.68 x 2634.66 um in its floorplan log), so the
-# macros land on the base's places, and each signal pin is copied from the
-# base's floorplan.
-set core_size {1879.68 2634.66}
+# The core is read from the base's floorplan, so the macros land on the
+# base's places, and each signal pin is copied from the same file.
+set outline_source build/pnr/1_floorplan.def
 set pin_source build/pnr/1_floorplan.def
 
 # memory clocks
