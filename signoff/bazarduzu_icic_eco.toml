@@ -1,6 +1,12 @@
-include = ["signoff/bazarduzu_icic.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/bazarduzu_icic.limits.toml", "signoff/power_sources.toml", "eco/bazarduzu_icic_eco.frozen.toml"]
 design = "designs/bazarduzu_icic_eco.json"
 patience = 3
+
+# the new registers join leaves of the always-on clock tree as sinks, and the
+# start's gates that only fed the changed endpoints are removed; every other
+# cell keeps its place, and the new gates fill gaps of the start. Its
+# [frozen] table is written by the layout stage from the database that it
+# patches.
 
 [vars]
 eco = "build/eco"
@@ -78,21 +84,3 @@ reason = "no register of the map uses these read data bits, and the slave is zer
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every access is a word access, so the byte address and size are ignored, and only htrans[1] tells a transfer from an idle or busy cycle"
-
-# the new registers join leaves of the always-on clock tree as sinks, and the
-# base gates that only fed the changed endpoints are removed; every other cell
-# keeps its place, and the new gates fill gaps of the base. The removed gates
-# carry the names of the base's synthesis and follow the weight revision's cones,
-# so the list is renewed with either (eco/cone_patch.py names them).
-[frozen]
-start = "$eco/base/5_final.def"
-keep = ["clock_tree", "pins", "outline", "placement"]
-except = [
-  "u_regs.weak_threshold*", "u_regs.weak_enable*", "u_sequencer.hold_weak_threshold*",
-  "u_sequencer.work_weak_threshold*", "u_sequencer.weak_threshold*",
-  "_043807_", "_043839_", "_043841_", "_043842_", "_043843_", "_043844_", "_043845_", "_043846_",
-  "_043847_", "_043848_", "_043849_", "_043850_", "_043851_", "_043852_", "_043853_", "_043854_",
-  "_043855_", "_043856_", "_043857_", "_043858_", "_043859_", "_043863_", "_054959_", "_055273_",
-  "_063140_", "_063141_", "_063142_", "_063143_"
-]
-reason = "the decision gate's 33 new registers are sinks that the clock tree did not have, and the tree's cells and places stay; the 28 named gates lay only in the old cones of the six coefficient registers and read data bits 0 to 8 that the patch rewires, so they were left without loads and are removed"

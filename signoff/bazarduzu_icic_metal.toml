@@ -1,6 +1,11 @@
-include = ["signoff/bazarduzu_icic.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/bazarduzu_icic.limits.toml", "signoff/power_sources.toml", "eco/bazarduzu_icic_metal.frozen.toml"]
 design = "designs/bazarduzu_icic_metal.json"
 patience = 3
+
+# the weight revision changes connections and the wiring of Metal1 to Metal3
+# alone, so every cell keeps its place, fill included, and the wires and vias
+# from Via3 up are the base's. Its [frozen] table is written by the layout
+# stage from the database that it patches.
 
 [vars]
 metal = "build/metal"
@@ -78,13 +83,3 @@ reason = "no register of the map uses these read data bits, and the slave is zer
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every access is a word access, so the byte address and size are ignored, and only htrans[1] tells a transfer from an idle or busy cycle"
-
-# the weight revision changes connections and the wiring of Metal1 to Metal3
-# alone, so every cell keeps its place, fill included, and the wires and vias
-# from Via3 up are the base's
-[frozen]
-start = "$metal/base/5_final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_55_flop"]
-reason = "the spare scan flop spare_55_flop of the base is renamed u_output_unit.divisor[11][7]$_DFF_PP0_, the register that the new weight needs, and keeps its place and master. The spare's number follows the base's placement and is renewed with it"
