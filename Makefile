@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all handoff signoff own_base own_utilization own_clock own_eco own_eco_changes own_metal own_metal_changes synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all handoff signoff own_base own_utilization own_clock own_eco own_eco_changes own_metal own_metal_changes own_grade_metal own_grade_eco synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -19,7 +19,7 @@ include tools/eco.mk
 include tools/metal.mk
 include tools/grade.mk
 
-all: synth equivalence gds handoff metal eco grade grade-equivalence
+all: synth equivalence gds handoff metal eco grade grade-equivalence grade_metal grade_eco
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -31,7 +31,7 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
-handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff grade-handoff
+handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff grade-handoff grade-metal-handoff grade-eco-handoff
 
 place-check: $(PNR_DIR)/check_place.done
 equivalence-place: $(EQ_PLACE_PASS)
@@ -64,60 +64,72 @@ own_clock:
 	  --corner fast $(OWN_PARASITICS)/fast_1p32V_m40C.spef '$(call own_libs,fast_1p32V_m40C,fast_1p32V_m55C)' \
 	  --sdc $(OWN_SDC) --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/clock
 
-# own checks of the ECO revision, on the parasitics of its own sign-off
+# own checks of an ECO revision, on the parasitics of its own sign-off
 # The idle and workload runs leave the decision gate off, so the power check
 # runs copies of their cases with ENABLE and a threshold in every set.
-ECO_OWN_DIR := $(ECO_DIR)/own
-ECO_PARASITICS ?= build/signoff/bazarduzu_icic_eco/parasitics
-ECO_GATE_CASES := $(ECO_OWN_DIR)/cases
 # 32 gates about a tenth of the workload's data and auxiliary carriers
 ECO_GATE_THRESHOLD := 32
+
+# $(1) prefix of the revision
+define gate_cases
+$(1)_GATE_CASES := $$($(1)_DIR)/own/cases
+$(1)_GATE_INPUTS := scripts/gate_cases.py $$(addprefix $$($(1)_SOURCE)/,model/icic_model.py model/make_cases.py \
+  $$(foreach case,workload idle,tests/cases/$$(case)/columns.hex tests/cases/$$(case)/config.hex))
+$(1)_GATE_COMMAND := python3 scripts/gate_cases.py --model $$($(1)_SOURCE)/model --cases $$($(1)_SOURCE)/tests/cases \
+  --names workload idle --threshold $(ECO_GATE_THRESHOLD) --out $$($(1)_DIR)/own/cases
+$$(eval $$(call content_stamp,$$($(1)_DIR)/own/cases.sha256,$$($(1)_GATE_INPUTS),$$($(1)_GATE_COMMAND),))
+
+$$($(1)_DIR)/own/cases.done: $$($(1)_DIR)/own/cases.sha256
+	rm -rf $$($(1)_GATE_CASES)
+	$$($(1)_GATE_COMMAND)
+	cp $$< $$@
+endef
+$(eval $(call gate_cases,ECO))
+$(eval $(call gate_cases,GRADE_ECO))
+
+# the revision and start that the change checks compare, the base's
+# revisions unless a target names others
+CHANGES_START ?= $(ECO_START)
+CHANGES_LAYOUT ?= $(ECO_PNR_DIR)
+own_eco_changes:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/eco_changes.py --base $(CHANGES_START)/5_final.def --changed $(CHANGES_LAYOUT)/5_final.def \
+	  --leave-out 'sg13g2_fill_*' 'sg13g2_decap_*' --limit 300 --list $(OWN_DIR)/changes.txt
+
+ECO_OWN_DIR := $(ECO_DIR)/own
+ECO_PARASITICS ?= build/signoff/bazarduzu_icic_eco/parasitics
 ECO_OWN := OWN_DIR=$(ECO_OWN_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/5_final.v OWN_DEF=$(ECO_PNR_DIR)/5_final.def \
-  OWN_RTL='$(ECO_RTL)' OWN_BENCH='$(ECO_BENCH)' OWN_SDC=$(ECO_SOURCE)/constraints/bazarduzu_icic.sdc \
+  OWN_RTL='$(ECO_RTL)' OWN_BENCH='$(ECO_BENCH)' OWN_SDC=$(ECO_SDC) \
   OWN_IDLE_RUN='+test=idle +cases=$(ECO_GATE_CASES)' OWN_LOAD_RUN='+test=workload +cases=$(ECO_GATE_CASES)' \
   OWN_PARASITICS=$(ECO_PARASITICS) \
-  LOOP_NETLIST=$(ECO_PNR_DIR)/5_final.v LOOP_SDC=$(ECO_SOURCE)/constraints/bazarduzu_icic.sdc
-
-own_eco_changes:
-	@mkdir -p $(ECO_OWN_DIR)
-	python3 scripts/eco_changes.py --base $(ECO_START)/5_final.def --changed $(ECO_PNR_DIR)/5_final.def \
-	  --leave-out 'sg13g2_fill_*' 'sg13g2_decap_*' --limit 300 --list $(ECO_OWN_DIR)/changes.txt
-
-ECO_GATE_INPUTS := scripts/gate_cases.py $(addprefix $(ECO_SOURCE)/,model/icic_model.py model/make_cases.py \
-  $(foreach case,workload idle,tests/cases/$(case)/columns.hex tests/cases/$(case)/config.hex))
-ECO_GATE_COMMAND := python3 scripts/gate_cases.py --model $(ECO_SOURCE)/model --cases $(ECO_SOURCE)/tests/cases \
-  --names workload idle --threshold $(ECO_GATE_THRESHOLD) --out $(ECO_GATE_CASES)
-$(eval $(call content_stamp,$(ECO_OWN_DIR)/cases.sha256,$(ECO_GATE_INPUTS),$(ECO_GATE_COMMAND),))
-
-$(ECO_OWN_DIR)/cases.done: $(ECO_OWN_DIR)/cases.sha256
-	rm -rf $(ECO_GATE_CASES)
-	$(ECO_GATE_COMMAND)
-	cp $< $@
+  LOOP_NETLIST=$(ECO_PNR_DIR)/5_final.v LOOP_SDC=$(ECO_SDC)
 
 own_eco: $(ECO_OWN_DIR)/cases.done
 	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || failed=1; \
 	done; exit $$failed
 
-# own checks of the weight revision, on the parasitics of its own sign-off
+# own checks of a weight revision, on the parasitics of its own sign-off
 # No cell may be added, removed, moved or resized, fill included; the one
 # spare flop that took a register's name is matched by the layout stage's
 # list of renames. Via3 and every layer above it are held.
+METAL_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
+METAL_CHANGES_START ?= $(METAL_START)
+METAL_CHANGES_LAYOUT ?= $(METAL_PNR_DIR)
+own_metal_changes:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/eco_changes.py --base $(METAL_CHANGES_START)/5_final.def --changed $(METAL_CHANGES_LAYOUT)/5_final.def \
+	  --limit 0 --renamed $$(cat $(METAL_CHANGES_LAYOUT)/renamed.txt) --list $(OWN_DIR)/changes.txt
+	python3 scripts/changed_layers.py --base $(METAL_CHANGES_START)/5_final.def --changed $(METAL_CHANGES_LAYOUT)/5_final.def \
+	  --lef $(OWN_PLATFORM)/lef/sg13g2_tech.lef --held $(METAL_HELD_LAYERS)
+
 METAL_OWN_DIR := $(METAL_DIR)/own
 METAL_PARASITICS ?= build/signoff/bazarduzu_icic_metal/parasitics
-METAL_HELD_LAYERS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
 METAL_OWN := OWN_DIR=$(METAL_OWN_DIR) OWN_NETLIST=$(METAL_PNR_DIR)/5_final.v OWN_DEF=$(METAL_PNR_DIR)/5_final.def \
-  OWN_RTL='$(METAL_RTL)' OWN_BENCH='$(METAL_BENCH)' OWN_SDC=$(METAL_SOURCE)/constraints/bazarduzu_icic.sdc \
+  OWN_RTL='$(METAL_RTL)' OWN_BENCH='$(METAL_BENCH)' OWN_SDC=$(METAL_SDC) \
   OWN_IDLE_RUN='+test=idle +cases=$(METAL_SOURCE)/tests/cases' OWN_LOAD_RUN='+test=workload +cases=$(METAL_SOURCE)/tests/cases' \
   OWN_PARASITICS=$(METAL_PARASITICS) \
-  LOOP_NETLIST=$(METAL_PNR_DIR)/5_final.v LOOP_SDC=$(METAL_SOURCE)/constraints/bazarduzu_icic.sdc
-
-own_metal_changes:
-	@mkdir -p $(METAL_OWN_DIR)
-	python3 scripts/eco_changes.py --base $(METAL_START)/5_final.def --changed $(METAL_PNR_DIR)/5_final.def \
-	  --limit 0 --renamed $$(cat $(METAL_PNR_DIR)/renamed.txt) --list $(METAL_OWN_DIR)/changes.txt
-	python3 scripts/changed_layers.py --base $(METAL_START)/5_final.def --changed $(METAL_PNR_DIR)/5_final.def \
-	  --lef $(OWN_PLATFORM)/lef/sg13g2_tech.lef --held $(METAL_HELD_LAYERS)
+  LOOP_NETLIST=$(METAL_PNR_DIR)/5_final.v LOOP_SDC=$(METAL_SDC)
 
 own_metal:
 	failed=0; for check in own_metal_changes own_scan own_reset own_utilization own_power own_clock own_loop; do \
@@ -141,17 +153,71 @@ GRADE_OWN := OWN_DIR=$(GRADE_OWN_DIR) OWN_NETLIST=$(GRADE_PNR_DIR)/5_final.v OWN
   OWN_PARASITICS=$(GRADE_PARASITICS) OWN_UTILIZATION_CEILING=52.9 \
   LOOP_NETLIST=$(GRADE_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_SDC)
 
-.PHONY: own_grade own_abstract
+.PHONY: own_grade own_abstract own_grade_metal own_grade_eco
+ABSTRACT_CANDIDATE ?= $(GRADE_PNR_DIR)/handoff/bazarduzu_icic.lef
 own_abstract:
 	python3 scripts/compare_abstract.py --reference $(PNR_DIR)/handoff/bazarduzu_icic.lef \
-	  --candidate $(GRADE_PNR_DIR)/handoff/bazarduzu_icic.lef
+	  --candidate $(ABSTRACT_CANDIDATE)
 
 own_grade:
 	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_OWN) || failed=1; \
 	done; exit $$failed
 
-# sign-off of the four databases, then the own checks of each on its parasitics
+# own checks of the grade's weight revision, at 7.142 ns on the parasitics of
+# its own sign-off: nothing but the wiring of the lower layers changes
+# against the grade, and its abstract stays the base's
+GRADE_METAL_PARASITICS ?= build/signoff/bazarduzu_icic_140_metal/parasitics
+GRADE_METAL_OWN := OWN_DIR=$(GRADE_METAL_DIR)/own OWN_NETLIST=$(GRADE_METAL_PNR_DIR)/5_final.v \
+  OWN_DEF=$(GRADE_METAL_PNR_DIR)/5_final.def OWN_RTL='$(GRADE_METAL_RTL)' OWN_BENCH='$(GRADE_METAL_BENCH)' \
+  OWN_SDC=$(GRADE_METAL_SDC) OWN_PARASITICS=$(GRADE_METAL_PARASITICS) OWN_UTILIZATION_CEILING=52.9 \
+  OWN_IDLE_RUN='+test=idle +period_ns=7.142 +cases=$(GRADE_METAL_SOURCE)/tests/cases' \
+  OWN_LOAD_RUN='+test=workload +period_ns=7.142 +cases=$(GRADE_METAL_SOURCE)/tests/cases' \
+  LOOP_NETLIST=$(GRADE_METAL_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_METAL_SDC) \
+  METAL_CHANGES_START=$(GRADE_METAL_START) METAL_CHANGES_LAYOUT=$(GRADE_METAL_PNR_DIR) \
+  ABSTRACT_CANDIDATE=$(GRADE_METAL_PNR_DIR)/handoff/bazarduzu_icic.lef
+
+# slack through every pin that the weight change rewires, and from the
+# register that feeds the new one: on the grade with the grade's
+# parasitics before the change, on the revision with its own after it; the
+# slow corner gives setup, the fast corner hold
+own_weight_slack = SLACK_LEFS='$(OWN_LEF)' SLACK_LIBS='$(call own_libs,$(2),$(3))' SLACK_NETLIST=$(4)/5_final.v \
+  SLACK_SPEF=$(5)/$(1).spef SLACK_SDC=$(GRADE_METAL_SDC) SLACK_CHANGES=$(GRADE_METAL_PNR_DIR)/metal_changes.txt \
+  $(if $(filter before,$(6)),SLACK_RENAMED="$$$$(cat $(GRADE_METAL_PNR_DIR)/renamed.txt)") \
+  SLACK_ITEMS='from {u_output_unit.divisor\[10\]\[7\]$$$$_DFF_PP0_/Q}' \
+  openroad -no_init -no_splash -exit -threads 1 scripts/endpoint_slack.tcl > $(OWN_DIR)/weight_slack_$(6)_$(1).txt \
+  || { tail -5 $(OWN_DIR)/weight_slack_$(6)_$(1).txt; exit 1; }; grep 'endpoint slack' $(OWN_DIR)/weight_slack_$(6)_$(1).txt
+own_weight_slack:
+	@mkdir -p $(OWN_DIR)
+	$(call own_weight_slack,slow_1p08V_125C,slow_1p08V_125C,slow_1p08V_125C,$(GRADE_PNR_DIR),$(GRADE_PARASITICS),before)
+	$(call own_weight_slack,fast_1p32V_m40C,fast_1p32V_m40C,fast_1p32V_m55C,$(GRADE_PNR_DIR),$(GRADE_PARASITICS),before)
+	$(call own_weight_slack,slow_1p08V_125C,slow_1p08V_125C,slow_1p08V_125C,$(GRADE_METAL_PNR_DIR),$(OWN_PARASITICS),after)
+	$(call own_weight_slack,fast_1p32V_m40C,fast_1p32V_m40C,fast_1p32V_m55C,$(GRADE_METAL_PNR_DIR),$(OWN_PARASITICS),after)
+
+own_grade_metal:
+	failed=0; for check in own_metal_changes own_weight_slack own_scan own_reset own_utilization own_power own_clock own_loop own_abstract; do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_METAL_OWN) || failed=1; \
+	done; exit $$failed
+
+# own checks of the grade's decision-gate revision, at 7.142 ns on the
+# parasitics of its own sign-off, with the gate enabled for power; the
+# revision has 52 +- 1% to work in
+GRADE_ECO_PARASITICS ?= build/signoff/bazarduzu_icic_140_eco/parasitics
+GRADE_ECO_OWN := OWN_DIR=$(GRADE_ECO_DIR)/own OWN_NETLIST=$(GRADE_ECO_PNR_DIR)/5_final.v \
+  OWN_DEF=$(GRADE_ECO_PNR_DIR)/5_final.def OWN_RTL='$(GRADE_ECO_RTL)' OWN_BENCH='$(GRADE_ECO_BENCH)' \
+  OWN_SDC=$(GRADE_ECO_SDC) OWN_PARASITICS=$(GRADE_ECO_PARASITICS) \
+  OWN_IDLE_RUN='+test=idle +period_ns=7.142 +cases=$(GRADE_ECO_GATE_CASES)' \
+  OWN_LOAD_RUN='+test=workload +period_ns=7.142 +cases=$(GRADE_ECO_GATE_CASES)' \
+  LOOP_NETLIST=$(GRADE_ECO_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_ECO_SDC) \
+  CHANGES_START=$(GRADE_ECO_START) CHANGES_LAYOUT=$(GRADE_ECO_PNR_DIR) \
+  ABSTRACT_CANDIDATE=$(GRADE_ECO_PNR_DIR)/handoff/bazarduzu_icic.lef
+
+own_grade_eco: $(GRADE_ECO_DIR)/own/cases.done
+	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop own_abstract; do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_ECO_OWN) || failed=1; \
+	done; exit $$failed
+
+# sign-off of the six databases, then the own checks of each on its parasitics
 # every step runs, so that each miss is printed, and the target fails if
 # any of them failed; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_DIR := build/signoff/bazarduzu_icic
@@ -162,8 +228,12 @@ signoff: all
 	signoff run signoff/bazarduzu_icic_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_metal || failed=1; \
 	signoff run signoff/bazarduzu_icic_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_eco || failed=1; \
 	signoff run signoff/bazarduzu_icic_140.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140 || failed=1; \
+	signoff run signoff/bazarduzu_icic_140_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140_metal || failed=1; \
+	signoff run signoff/bazarduzu_icic_140_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140_eco || failed=1; \
 	$(MAKE) --no-print-directory own_base OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_metal METAL_PARASITICS=$(SIGNOFF_DIR)_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_grade GRADE_PARASITICS=$(SIGNOFF_DIR)_140/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_grade_metal GRADE_METAL_PARASITICS=$(SIGNOFF_DIR)_140_metal/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_grade_eco GRADE_ECO_PARASITICS=$(SIGNOFF_DIR)_140_eco/parasitics || failed=1; \
 	exit $$failed
