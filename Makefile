@@ -183,8 +183,8 @@ GRADE_METAL_OWN := OWN_DIR=$(GRADE_METAL_DIR)/own OWN_NETLIST=$(GRADE_METAL_PNR_
 # slow corner gives setup, the fast corner hold
 own_weight_slack = SLACK_LEFS='$(OWN_LEF)' SLACK_LIBS='$(call own_libs,$(2),$(3))' SLACK_NETLIST=$(4)/5_final.v \
   SLACK_SPEF=$(5)/$(1).spef SLACK_SDC=$(GRADE_METAL_SDC) SLACK_CHANGES=$(GRADE_METAL_PNR_DIR)/metal_changes.txt \
-  $(if $(filter before,$(6)),SLACK_RENAMED="$$$$(cat $(GRADE_METAL_PNR_DIR)/renamed.txt)") \
-  SLACK_ITEMS='from {u_output_unit.divisor\[10\]\[7\]$$$$_DFF_PP0_/Q}' \
+  $(if $(filter before,$(6)),SLACK_RENAMED="$$(cat $(GRADE_METAL_PNR_DIR)/renamed.txt)") \
+  SLACK_ITEMS='from {u_output_unit.divisor\[10\]\[7\]$$_DFF_PP0_/Q}' \
   openroad -no_init -no_splash -exit -threads 1 scripts/endpoint_slack.tcl > $(OWN_DIR)/weight_slack_$(6)_$(1).txt \
   || { tail -5 $(OWN_DIR)/weight_slack_$(6)_$(1).txt; exit 1; }; grep 'endpoint slack' $(OWN_DIR)/weight_slack_$(6)_$(1).txt
 own_weight_slack:
