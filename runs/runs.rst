@@ -338,6 +338,46 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (30, 31, 31, 30)
+   * - grade_metal_layout
+     - 09440ab and the weight patch
+     - a2731cb
+     - metal-only layout on the routed grade
+     - +0.25
+     - 0
+     - +0.13
+     -  
+     - 0
+     - 0 cells changed; Metal1 to Metal3, Via1, Via2
+   * - grade_eco_layout
+     - 09440ab and three patches
+     - a2731cb
+     - functional ECO on the grade's weight revision
+     - +0.25
+     - 0
+     - +0.12
+     -  
+     - 0
+     - 242 instances changed
+   * - signoff_grade_metal
+     - 09440ab and the weight patch
+     - a2731cb
+     - whole sign-off, --record
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - SIGNOFF PASS (30); make own_grade_metal passes
+   * - signoff_grade_eco
+     - 09440ab and three patches
+     - a2731cb
+     - whole sign-off, --record
+     - +0.223
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - SIGNOFF PASS (30); make own_grade_eco passes
 
 Records:
 
@@ -355,3 +395,4 @@ Records:
 * Release run of 1.1
 * 140 MHz grade of the base
 * Release run of 1.2
+* Weight and decision-gate revisions of the 140 MHz grade

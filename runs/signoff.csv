@@ -43,6 +43,50 @@ bazarduzu_icic_140,setup_slack_ns,0.223221
 bazarduzu_icic_140,synth_cells,51598
 bazarduzu_icic_140,timed_endpoints,50928
 bazarduzu_icic_140,wire_length_um,4.3747e+06
+bazarduzu_icic_140_eco,bench_busy1_end_ns,3220
+bazarduzu_icic_140_eco,bench_busy1_start_ns,1228
+bazarduzu_icic_140_eco,bench_busy2_end_ns,49393
+bazarduzu_icic_140_eco,bench_busy2_start_ns,43223
+bazarduzu_icic_140_eco,bench_busy_end_ns,245269
+bazarduzu_icic_140_eco,bench_busy_start_ns,854
+bazarduzu_icic_140_eco,bench_idle_end_ns,43223
+bazarduzu_icic_140_eco,bench_idle_start_ns,3934
+bazarduzu_icic_140_eco,bench_symbol_cycles,17316
+bazarduzu_icic_140_eco,cell_area_um2,1.07155e+06
+bazarduzu_icic_140_eco,core_area_um2,4.95232e+06
+bazarduzu_icic_140_eco,die_area_um2,5.00618e+06
+bazarduzu_icic_140_eco,excepted_endpoints,17494
+bazarduzu_icic_140_eco,exceptions,31
+bazarduzu_icic_140_eco,hold_slack_ns,0.112674
+bazarduzu_icic_140_eco,max_delays_ns,61.8
+bazarduzu_icic_140_eco,period_ns,7.142
+bazarduzu_icic_140_eco,power_mw,141.083
+bazarduzu_icic_140_eco,setup_slack_ns,0.223221
+bazarduzu_icic_140_eco,synth_cells,51900
+bazarduzu_icic_140_eco,timed_endpoints,51132
+bazarduzu_icic_140_eco,wire_length_um,4.41014e+06
+bazarduzu_icic_140_metal,bench_busy1_end_ns,124876
+bazarduzu_icic_140_metal,bench_busy1_start_ns,1185
+bazarduzu_icic_140_metal,bench_busy2_end_ns,288571
+bazarduzu_icic_140_metal,bench_busy2_start_ns,164880
+bazarduzu_icic_140_metal,bench_busy_end_ns,245226
+bazarduzu_icic_140_metal,bench_busy_start_ns,854
+bazarduzu_icic_140_metal,bench_idle_end_ns,164880
+bazarduzu_icic_140_metal,bench_idle_start_ns,125591
+bazarduzu_icic_140_metal,bench_symbol_cycles,17316
+bazarduzu_icic_140_metal,cell_area_um2,1.06803e+06
+bazarduzu_icic_140_metal,core_area_um2,4.95232e+06
+bazarduzu_icic_140_metal,die_area_um2,5.00618e+06
+bazarduzu_icic_140_metal,excepted_endpoints,17380
+bazarduzu_icic_140_metal,exceptions,31
+bazarduzu_icic_140_metal,hold_slack_ns,0.112398
+bazarduzu_icic_140_metal,max_delays_ns,61.8
+bazarduzu_icic_140_metal,period_ns,7.142
+bazarduzu_icic_140_metal,power_mw,140.868
+bazarduzu_icic_140_metal,setup_slack_ns,0.223221
+bazarduzu_icic_140_metal,synth_cells,51710
+bazarduzu_icic_140_metal,timed_endpoints,50934
+bazarduzu_icic_140_metal,wire_length_um,4.37589e+06
 bazarduzu_icic_eco,bench_busy1_end_ns,3631
 bazarduzu_icic_eco,bench_busy1_start_ns,1247
 bazarduzu_icic_eco,bench_busy2_end_ns,51015
