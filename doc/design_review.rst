@@ -331,7 +331,7 @@ remaining parts of the release and what its runs found.
        buffers, 6.5 ns of the period.
      - serious
      - A planned tree by region from the synchronizer, 5 levels.
-     - ``runs/release_1p1.rst``: recovery +4.57 ns against +1.77 ns
+     - the run record "Release 1.1: spares, base, weight and decision-gate revisions": recovery +4.57 ns against +1.77 ns
    * - S11
      - The weight revision's database is read from DEF and keeps no global
        connection rules, so the stacked ECO's new cells and fill get no
@@ -399,3 +399,84 @@ from the run records and the kit's Liberty, gave rows T1 to T4.
      - the grade's run record: table path depth before and after
        synthesis, and the worst path of each group with its launch and
        capture latency
+
+Release 1.3
+-----------
+
+A reading of the plan for the grade's two revisions, hunting faults in
+ordinary operation, at limits and mode changes and against the budgets,
+gave rows U1 to U4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - U1
+     - The decision-gate patch names ``u_regs.weak_threshold*`` and
+       ``u_regs.weak_enable*`` as held configuration in the base's two
+       constraint files only. In the grade's gate revision the 9 new fabric
+       registers into the threshold's holding copy would be timed as
+       synchronous paths, 20 ns against 7.142 ns, about -1 ns of setup, and
+       hold timed too; repair would spend the 300 instances on them. Naming
+       them in the repository's 140 MHz constraints breaks CI, since the
+       unpatched grade has no such cells.
+     - serious
+     - A second patch for the grade (``eco/decision_gate_140.patch``)
+       changes the copy's 140 MHz constraints in the same way; synthesis,
+       layout, sign-off, own checks and hand-off of the grade's gate
+       revision read the copy's file, and its configuration lists both
+       registers under the qualified crossing.
+     - ``signoff_grade_eco`` (SIGNOFF PASS: setup +0.223 ns, the qualified
+       crossing covering 39 paths against the weight revision's 23) and its
+       handed-off constraints, which name both registers
+   * - U2
+     - The plan budgeted the weight rewire against +1.26 ns, which is the
+       register-to-output path ``out_data[2]``. The change's endpoints are
+       register to register (``divisor[10][7]`` into the spare flop,
+       ``divisor[11]`` through the saturation term into ``word[24..31]``),
+       and no slack at 7.142 ns was recorded for them.
+     - minor
+     - ``make own_grade_metal`` reads the slack through every rewired pin
+       on the grade before the change and on the revision after it (setup
+       at the slow corner, hold at the fast corner), and the rewire is
+       budgeted against it.
+     - the grade weight revision's run record: slack through every
+       rewired pin before and after, at least +4.895 ns setup and
+       +0.176 ns hold after the change
+   * - U3
+     - Taking another cluster cannot rescue a rewire that ends on a fixed
+       pin of the grade (the inverters in front of ``word[24..31]``, the
+       nor2, the ``ahb_hrdata[0]`` buffer, the scan successor's SCD); the
+       script stopped with unclean routes and the plan had no next step.
+       Metal1 is not a routing layer.
+     - minor
+     - Not needed on the grade: every rewire of its weight revision routed
+       clean on Metal1 to Metal3 at the first attempt, held layers
+       unchanged. The rebuild of a cone from spare gates is not written; a
+       rewire that does not route still stops the layout stage, and a miss
+       after three attempts would be listed as a limit of the metal-only
+       revision, never routed on a held layer.
+     - ``signoff_grade_metal`` (routing, frozen layers Via3 to TopMetal1)
+       and ``make own_grade_metal`` (changed masks Metal1 to Metal3, Via1,
+       Via2)
+   * - U4
+     - The plan said the 1.1 scripts name the used spares; they choose
+       spares by distance and removed gates by cone already. What ties them
+       to the base is the frozen tables' names and the weight script's
+       expected gate structure (an a21oi, a nor2, single-load inverters,
+       shared ID nets), which the grade's synthesis at 7.142 ns may build
+       differently.
+     - minor
+     - Each layout stage writes its revision's frozen table from the
+       database that it patches; the table is committed beside its
+       generator, and the build fails when the two differ. The weight
+       script follows the saturation term through repair buffers and stops
+       naming the structure that it found where the cone differs.
+     - the base revisions' DEF and netlist hashes, unchanged against
+       release 1.2; the grade revisions' run record; ``frozen.pass`` in
+       each revision's build, seen to fail on an edited table

@@ -1,51 +1,68 @@
 Integration notes
 =================
 
-Bazarduzu-ICIC is delivered as a hard block in four databases of release
-1.2, each with the same outline, pins, supplies and port budgets, so the
-chip takes any one of them in the same place. Three run at 117 MHz and
-stack on each other; the fourth is a 140 MHz grade of the base. This page
-gives what the chip needs beyond the ports and registers of the interface
-description.
+Bazarduzu-ICIC is delivered as a hard block in six databases of release
+1.3, each with the same outline, pins, supplies and port budgets, so the
+chip takes any one of them in the same place. There are two speed grades,
+117 MHz and 140 MHz, and each grade comes in three revisions that stack on
+each other: the base, the weight revision and the decision-gate revision.
+This page gives what the chip needs beyond the ports and registers of the
+interface description.
 
 Databases
 ---------
 
-The base, the weight revision and the decision-gate revision stack: each
-later one is made on the routed database of the one before it, and keeps
-its cells in their places. The 140 MHz grade is laid out anew from the
-frozen RTL and stands beside the base.
+Within a grade, each revision is made on the routed database of the one
+before it and keeps its cells in their places. The 140 MHz grade's base is
+laid out anew from the frozen RTL and stands beside the 117 MHz base; its
+two revisions are made from the same patches as the 117 MHz ones.
+
+======= ============== ============ ======== ========================================== ===========================
+grade   revision       ID           clock    sign-off configuration                     views (``make handoff``)
+======= ============== ============ ======== ========================================== ===========================
+117 MHz base           0x1C1C0100   8.547 ns ``signoff/bazarduzu_icic.toml``            ``build/pnr/handoff``
+117 MHz weight         0x1C1C0101   8.547 ns ``signoff/bazarduzu_icic_metal.toml``      ``build/metal/pnr/handoff``
+117 MHz decision gate  0x1C1C0102   8.547 ns ``signoff/bazarduzu_icic_eco.toml``        ``build/eco/pnr/handoff``
+140 MHz base           0x1C1C0100   7.142 ns ``signoff/bazarduzu_icic_140.toml``        ``build/grade/pnr/handoff``
+140 MHz weight         0x1C1C0101   7.142 ns ``signoff/bazarduzu_icic_140_metal.toml``  ``build/grade_metal/pnr/handoff``
+140 MHz decision gate  0x1C1C0102   7.142 ns ``signoff/bazarduzu_icic_140_eco.toml``    ``build/grade_eco/pnr/handoff``
+======= ============== ============ ======== ========================================== ===========================
+
+The ID names the function, not the grade: both grades of a revision
+answer the same ID and do the same thing on every cycle. The grade is told
+by the chip's clock setting, so a chip takes the 117 MHz database of the
+function it needs when core_clk runs at up to 117 MHz, and the 140 MHz one
+when it runs faster, up to 140 MHz. Either grade runs at any slower clock.
 
 ================= ============ ===========================================================
-database          ID           made from, and what differs
+revision          ID           made from, and what differs
 ================= ============ ===========================================================
 base              0x1C1C0100   the frozen RTL, laid out with spare cells;
                                DECISION_GATE (0x024) is reserved and reads 0
-weight            0x1C1C0101   the routed base, by a change of Metal1 to Metal3, Via1 and
-                               Via2 alone: the output word's weight field is W / 128,
-                               saturated at 255, in place of W / 256
-decision gate     0x1C1C0102   the routed weight revision, by a functional ECO:
-                               DECISION_GATE is read-write, [7:0] THRESHOLD, [8] ENABLE.
-                               With ENABLE at 1, a data or auxiliary carrier whose
-                               channel power W is below THRESHOLD x 256 feeds back zero.
-                               Like the segment registers it can be written only while
-                               CTRL.ENABLE is 0, and takes effect from the next symbol.
-                               With DECISION_GATE at its reset value of 0 the output
-                               equals the weight revision's
-140 MHz grade     0x1C1C0100   the frozen RTL, synthesized and laid out for core_clk at
-                               7.142 ns on the base's outline, pins, supply pins and
-                               macro places; function and registers are the base's
+weight            0x1C1C0101   the routed base of its grade, by a change of Metal1 to
+                               Metal3, Via1 and Via2 alone: the output word's weight
+                               field is W / 128, saturated at 255, in place of W / 256
+decision gate     0x1C1C0102   the routed weight revision of its grade, by a functional
+                               ECO: DECISION_GATE is read-write, [7:0] THRESHOLD,
+                               [8] ENABLE. With ENABLE at 1, a data or auxiliary carrier
+                               whose channel power W is below THRESHOLD x 256 feeds back
+                               zero. Like the segment registers it can be written only
+                               while CTRL.ENABLE is 0, and takes effect from the next
+                               symbol. With DECISION_GATE at its reset value of 0 the
+                               output equals the weight revision's
 ================= ============ ===========================================================
 
 The weight field sits in bits 31 to 24 of ``out_data``; the soft values in
-bits 23 to 0 are the same in all four. A channel power of 32,768 or more
+bits 23 to 0 are the same in all six. A channel power of 32,768 or more
 saturates the field in the weight and decision-gate revisions, where the
 base saturates at 65,536. The ID register tells the revisions apart.
 
-The decision-gate revision adds 200 instances to the weight revision and
-removes 28 of its gates that were left without loads; it moves none. Its
-constraints come from its patched copy and differ only in the crossing of
-the new configuration register.
+The 117 MHz decision-gate revision adds 200 instances to its weight
+revision and the 140 MHz one 214; each removes 28 gates that were left
+without loads and moves none. Their constraints come from their patched
+copies and differ from their starts' only in the crossing of the new
+configuration registers, which are held data like the segment registers
+(the 140 MHz copy takes a second patch for its own constraints).
 
 140 MHz grade
 -------------
@@ -61,19 +78,23 @@ hand-off folder. The base and its two revisions may be clocked at up to
 at any slower clock. A workload symbol takes 17,316 cycles, 123.7 us at
 140 MHz against 148.0 us at 117 MHz.
 
-The weight and decision-gate revisions exist for the base only. The grade
-carries its own spare cells (105 clusters, 1,470 cells) and stays at 52.61%
-utilization, below the ceiling of 52.9%, so that the decision-gate ECO
-(about 0.07 points on the base) would still fit within 52 +- 1% if made on
-it.
+The grade carries its own spare cells (105 clusters, 1,470 cells) and
+stays at 52.61% utilization, below the ceiling of 52.9%, which left room
+for its decision-gate revision within 52 +- 1%. Its weight and
+decision-gate revisions are made from the 117 MHz ones' patches, so each
+revision gives the same output on every cycle in either grade.
 
 Views
 -----
 
-``make handoff`` writes the views of each database into a folder of its
-own: ``build/pnr/handoff`` (base), ``build/metal/pnr/handoff`` (weight),
-``build/eco/pnr/handoff`` (decision gate) and ``build/grade/pnr/handoff``
-(140 MHz grade, whose functional SDC is ``bazarduzu_icic_140.sdc``).
+``make handoff`` writes the views of each database into the folder that
+the databases table names. The 140 MHz databases' functional SDC is
+``bazarduzu_icic_140.sdc``, and each revision's views come from its patched
+copy, so the decision-gate revisions hand off constraints that hold the
+gate's configuration registers. Each 140 MHz abstract matches the
+117 MHz base's in size, pins and supply pins (own check ``own_abstract``),
+and every revision keeps its start's pins and outline (the sign-off's
+frozen check).
 
 ===================================== ============================================
 file                                  contents
@@ -130,19 +151,30 @@ A metal-only change on this block is made as the weight revision was:
   whose frozen check holds placement and the layers Via3, Metal4, Via4,
   Metal5, TopVia1 and TopMetal1 to the base.
 
-Against the base, the weight revision changed Metal1, Metal2, Metal3,
-Via1 and Via2 and no other layer: five masks. The new wire runs on Metal2
-and Metal3; Metal1 changes only where a Via1 lands on a rewired pin and
-where the tie stubs of the used spares' inputs were taken off. Its cell placement and every layer
-from Via3 up are those of the base. The spare flop ``spare_55_flop``
-became ``u_output_unit.divisor[11][7]``; the spare multiplexers
-``spare_55_mux2`` and ``spare_98_mux2`` form the new saturation term and
-the ID's bit 0.
+Against the base, the 117 MHz weight revision changed Metal1, Metal2,
+Metal3, Via1 and Via2 and no other layer: five masks. The new wire runs on
+Metal2 and Metal3; Metal1 changes only where a Via1 lands on a rewired pin
+and where the tie stubs of the used spares' inputs were taken off. Its
+cell placement and every layer from Via3 up are those of the base. The
+spare flop ``spare_55_flop`` became ``u_output_unit.divisor[11][7]``; the
+spare multiplexers ``spare_55_mux2`` and ``spare_98_mux2`` form the new
+saturation term and the ID's bit 0.
+
+Against the 140 MHz grade, its weight revision changed the same five
+masks, Metal1, Metal2, Metal3, Via1 and Via2, and no other layer; the
+grade's placement and every layer from Via3 up are unchanged. There the
+spare flop ``spare_83_flop`` became ``u_output_unit.divisor[11][7]``, and
+``spare_83_mux2`` and ``spare_96_mux2`` form the saturation term and the
+ID's bit 0. The script chooses the spares by distance in the database
+that it patches, and the frozen table of each revision's sign-off is
+written by its layout stage from that database
+(``eco/bazarduzu_icic_metal.frozen.toml``,
+``eco/bazarduzu_icic_140_metal.frozen.toml``).
 
 Clocks and resets
 -----------------
 
-``core_clk`` (117 MHz, or 140 MHz for the grade) enters on the west edge
+``core_clk`` (117 MHz, or 140 MHz for the 140 MHz grade) enters on the west edge
 in the central band, and
 ``fabric_clk`` (50 MHz) on the east edge. They are asynchronous to each
 other. In scan shift both run at 20 MHz. The block's port budgets count from
@@ -179,6 +211,27 @@ The grade's ``core_clk`` spreads over 0.261 ns of its registers at the slow
 corner, and its SRAM clocks lead their input registers by 0.62 to 0.91 ns.
 A chip tree balanced to the base's insertion delay is within 0.02 ns of the
 grade's.
+
+The 140 MHz revisions keep the grade's tree. Their mean insertion delays,
+from ``signoff_grade_metal`` and ``signoff_grade_eco``, against each one's
+start (the grade for the weight revision, the weight revision for the
+decision gate):
+
+============ ============== ============== ============== ==============
+corner       core_clk,      fabric_clk,    core_clk,      fabric_clk,
+             weight         weight         decision gate  decision gate
+============ ============== ============== ============== ==============
+slow         1.729 ns       0.559 ns       1.730 ns       0.563 ns
+             (+0.000)       (+0.000)       (+0.001)       (+0.004)
+typical      1.104 ns       0.353 ns       1.105 ns       0.355 ns
+             (+0.000)       (+0.000)       (+0.001)       (+0.003)
+fast         0.749 ns       0.240 ns       0.749 ns       0.242 ns
+             (+0.000)       (+0.000)       (+0.000)       (+0.002)
+============ ============== ============== ============== ==============
+
+The decision-gate revision's new registers are sinks on existing leaves,
+which moves the means by a few picoseconds; their memory clock leads stay
+at 0.62 to 0.91 ns.
 
 ``core_rst_n`` may be asserted at any time and is released through the
 block's own synchronizer, which drives a buffer tree of 5 levels to the
@@ -224,7 +277,10 @@ VSS            0.16% (1.93 mV)  0.16% (1.95 mV)  0.16% (1.95 mV)  2.84% of the 3
 At 140 MHz the grade draws more current through the same straps and feed
 points. Its drop is 0.24% (2.93 mV) on VDD and 0.20% (2.42 mV) on VSS
 (``signoff_grade_140``), which leaves 2.76% and 2.80% of the 3% budget to
-the chip's grid.
+the chip's grid. Its weight and decision-gate revisions give the same
+drop to the hundredth of a percent (``signoff_grade_metal``: 0.2445% and
+0.2017%; ``signoff_grade_eco``: 0.2445% and 0.2015%), so the same shares
+are left to the chip.
 
 A chip grid with fewer straps, or one that feeds the block elsewhere, must
 recompute the block's share.
@@ -232,7 +288,7 @@ recompute the block's share.
 Metal fill
 ----------
 
-None of the four databases carries metal fill. Its GDS holds the cells'
+None of the six databases carries metal fill. Its GDS holds the cells'
 own shapes, the routing and the supply grid, and the filler cells in the
 rows hold only their supply rails. The sign-off's DRC does not check
 density and says so in a note. The kit's density deck, run once alone on
@@ -261,7 +317,8 @@ shapes by the kit's rules. The abstract blocks every used layer over the
 whole die, so the chip's router keeps out, but its fill step must not
 honour those blockages. No SPEF of the block holds the fill's capacitance,
 so the chip's timing must be run again with the fill extracted, against the
-block's setup slack of +0.892 ns (base) and +0.223 ns (grade).
+block's setup slack of +0.892 ns (117 MHz databases) and +0.223 ns (140 MHz
+databases).
 
 Test
 ----
@@ -270,25 +327,29 @@ Scan has 8 chains. A chain's input is ``scan_in[i]`` and its output
 ``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 ``fabric_clk``.
 
-========= ============= ============= ============== ==============
-chain     base          weight        decision gate  140 MHz grade
-========= ============= ============= ============== ==============
-0 to 3    1,177 each    1,177 each    1,180 each     1,177 each
-4         1,177         1,178         1,180          1,177
-5         1,177         1,177         1,180          1,177
-6         1,172         1,172         1,179          1,172
-7         128           128           137            128
-all       8,362         8,363         8,396          8,362
-========= ============= ============= ============== ==============
+========= ========= ========= ========= ========= ========= =========
+chain     117 MHz   117 MHz   117 MHz   140 MHz   140 MHz   140 MHz
+          base      weight    gate      base      weight    gate
+========= ========= ========= ========= ========= ========= =========
+0 to 3    1,177     1,177     1,180     1,177     1,177     1,180
+          each      each      each      each      each      each
+4         1,177     1,178     1,180     1,177     1,177     1,180
+5         1,177     1,177     1,180     1,177     1,178     1,180
+6         1,172     1,172     1,179     1,172     1,172     1,179
+7         128       128       137       128       128       137
+all       8,362     8,363     8,396     8,362     8,363     8,396
+========= ========= ========= ========= ========= ========= =========
 
-The weight revision's new flop, ``u_output_unit.divisor[11][7]``, is in
-chain 4 between ``u_output_unit.shift_q[11][5]`` and
-``u_output_unit.word[23]``. The decision-gate revision's 33 flops join
-every chain; three of its scan links, of 686, 886 and 1,054 um, balance
-the core chains. The 106 unused spare flops (105 in the grade) are on no
-chain. Each
-database's chains were shifted in simulation on its final netlist (own
-check ``own_scan``).
+The 117 MHz weight revision's new flop, ``u_output_unit.divisor[11][7]``,
+is in chain 4 between ``u_output_unit.shift_q[11][5]`` and
+``u_output_unit.word[23]``; the 140 MHz one's is in chain 5 between
+``u_output_unit.partial_q[8][9]`` and ``u_output_unit.divisor[9][16]``.
+The decision-gate revisions' 33 flops join every chain; three scan links
+of each (686, 886 and 1,054 um at 117 MHz; 521, 837 and 1,056 um at
+140 MHz) balance the core chains. The unused spare flops (106 in the
+117 MHz base, 105 in the 140 MHz one, one fewer in each weight revision)
+are on no chain. Each database's chains were shifted in simulation on its
+final netlist (own check ``own_scan``).
 
 In shift mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses
 the reset synchronizers and deselects the SRAMs; the SRAMs have no BIST
@@ -300,24 +361,26 @@ Power
 The sign-off measures on the testbench's workload, at the typical corner.
 The standard-cell figures come from the project's own check on zero-delay
 activity of the final netlist, from the testbench's idle and sustained
-runs; the decision-gate revision runs with the gate enabled (THRESHOLD
-32).
+runs; the decision-gate revisions run with the gate enabled (THRESHOLD
+32), and the 140 MHz databases' bench runs at 7.142 ns.
 
-=============================== ============== ============== ============== ==============
-figure                          base           weight         decision gate  140 MHz grade
-=============================== ============== ============== ============== ==============
-clock                           117 MHz        117 MHz        117 MHz        140 MHz
-total, SRAMs included           117.7 mW       117.8 mW       117.9 mW       140.8 mW
-SRAMs (kit's typical view)      33.6 mW        33.6 mW        33.6 mW        40.1 mW
-standard cells at full load     85.82 mW       85.84 mW       85.74 mW       103.03 mW
-standard cells while idle       2.88 mW        2.88 mW        3.04 mW        3.46 mW
-idle share (limit 15%)          3.4%           3.4%           3.6%           3.4%
-=============================== ============== ============== ============== ==============
+=============================== ========== ========== ========== ========== ========== ==========
+figure                          117 MHz    117 MHz    117 MHz    140 MHz    140 MHz    140 MHz
+                                base       weight     gate       base       weight     gate
+=============================== ========== ========== ========== ========== ========== ==========
+total, SRAMs included           117.7 mW   117.8 mW   117.9 mW   140.8 mW   140.9 mW   141.1 mW
+SRAMs (kit's typical view)      33.6 mW    33.6 mW    33.6 mW    40.1 mW    40.1 mW    40.1 mW
+standard cells at full load     85.82 mW   85.84 mW   85.74 mW   103.03 mW  103.06 mW  102.94 mW
+standard cells while idle       2.88 mW    2.88 mW    3.04 mW    3.46 mW    3.46 mW    3.65 mW
+idle share (limit 15%)          3.4%       3.4%       3.6%       3.4%       3.4%       3.5%
+=============================== ========== ========== ========== ========== ========== ==========
 
 Every figure is an estimate, since it rests on the typical corner alone
 and the SRAM figure on the kit's typical view. The runs that gave them are
-``signoff_base_1p1``, ``signoff_metal_1p1`` and ``signoff_eco_1p1`` and the
-own checks on their parasitics, and for the grade ``signoff_grade_140``
-and ``make own_grade``, whose bench runs at 7.142 ns. The grade's
-standard cells take 20% more than the base's at full load, in step with
-the clock, and its idle share stays at the base's.
+``signoff_base_1p1``, ``signoff_metal_1p1`` and ``signoff_eco_1p1``,
+``signoff_grade_140``, ``signoff_grade_metal`` and ``signoff_grade_eco``,
+and the own checks (``make own_base``, ``own_metal``, ``own_eco``,
+``own_grade``, ``own_grade_metal``, ``own_grade_eco``) on their
+parasitics. The 140 MHz databases' standard cells take 20% more than the
+117 MHz ones' at full load, in step with the clock, and their idle share
+stays at the 117 MHz ones'.
