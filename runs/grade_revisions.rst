@@ -106,6 +106,10 @@ the base's.
 Decision-gate revision (``signoff_grade_eco``)
 -----------------------------------------------
 
+.. image:: ../doc/images/layout_140_eco.png
+   :alt: routed layout of the 140 MHz grade's decision-gate revision
+   :width: 300
+
 The copy applies ``eco/weight_resolution.patch``,
 ``eco/decision_gate.patch`` and ``eco/decision_gate_140.patch``; the third
 adds ``u_regs.weak_threshold*`` and ``u_regs.weak_enable*`` to the held
@@ -225,6 +229,31 @@ EQUIVALENT again, and each frozen table that a layout stage wrote equals
 the committed one. The frozen-table comparison was seen to fail on a
 committed table edited to name ``spare_84_flop``, and the endpoint slack
 script on a pin missing from the netlist and on an unparsed change line.
+
+Release bars, CI and hashes
+---------------------------
+
+``signoff run --release`` on the same layouts passed on both new
+configurations: ``release_grade_metal_1p3`` SIGNOFF PASS, 31 checks
+(lock and the record check included, record 24 of 24), about 20 minutes;
+``release_grade_eco_1p3`` SIGNOFF PASS, 31 checks (record 24 of 24),
+about 16 minutes. At a release of over 10,000 cells the command leaves
+out the kit's extra DRC rules and density, which the whole runs' DRC ran
+without the density rules. CI (``.ci/run``) passed 11 of 11 steps on a
+clean clone of commit ac730a2 with an empty HOME and 4 threads in 11
+minutes 10 seconds, beside ``release_grade_eco_1p3``.
+
+The final DEF and netlist of the two new databases, for the release run to
+compare:
+
+================== ===================== ================================================================
+database           file                  SHA-256
+================== ===================== ================================================================
+140 MHz weight     ``5_final.def``       20816f27ef434029668da40baa5168508860f9bba57bb9f749562914de73a481
+140 MHz weight     ``5_final.v``         68905e5c14ea89f56e61d928e685e20db4c9e02cfbe29a87bc8038dcafe8ee99
+140 MHz gate       ``5_final.def``       3b3b97b344bee0db1fd8fb3736b73dc598cd83a737a966b7e2522f1104c849af
+140 MHz gate       ``5_final.v``         63732e51386e6a2ca5e6e46190b34efc8fdea0dfdf3abe16d564d9e2b11c4360
+================== ===================== ================================================================
 
 Sign-off excerpts
 -----------------

@@ -378,6 +378,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS (30); make own_grade_eco passes
+   * - release_grade_metal_1p3, release_grade_eco_1p3
+     - 09440ab and the patches
+     - a2731cb
+     - signoff run --release
+     -  
+     -  
+     -  
+     -  
+     - 0
+     - SIGNOFF PASS (31, 31)
 
 Records:
 
