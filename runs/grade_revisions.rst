@@ -238,8 +238,8 @@ configurations: ``release_grade_metal_1p3`` SIGNOFF PASS, 31 checks
 (lock and the record check included, record 24 of 24), about 20 minutes;
 ``release_grade_eco_1p3`` SIGNOFF PASS, 31 checks (record 24 of 24),
 about 16 minutes. At a release of over 10,000 cells the command leaves
-out the kit's extra DRC rules and density, which the whole runs' DRC ran
-without the density rules. CI (``.ci/run``) passed 11 of 11 steps on a
+out the kit's extra DRC rules; the whole runs ran them. Neither kind of
+run checked density, as each run's DRC note says. CI (``.ci/run``) passed 11 of 11 steps on a
 clean clone of commit ac730a2 with an empty HOME and 4 threads in 11
 minutes 10 seconds, beside ``release_grade_eco_1p3``.
 
