@@ -388,6 +388,16 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (31, 31)
+   * - release_run_1p3
+     - 09440ab and the patches
+     - 5813cb4
+     - make THREADS=8 signoff, clean clone
+     -  
+     -  
+     - +0.112 ns
+     - 0
+     - 0
+     - SIGNOFF PASS on all six (29, 30, 30, 29, 30, 30); own checks pass
 
 Records:
 
@@ -406,3 +416,4 @@ Records:
 * 140 MHz grade of the base
 * Release run of 1.2
 * Weight and decision-gate revisions of the 140 MHz grade
+* Release run of 1.3
