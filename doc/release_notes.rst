@@ -1,6 +1,154 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit that adds these notes. It differs from commit
+5813cb4, on which the release run was made, only in documents and run
+records. It adds the 140 MHz grade's weight and decision-gate revisions,
+made from the base's
+patches on the routed grade of release 1.2, to the four databases of
+release 1.2, which are unchanged: make still builds them to the same DEFs
+and netlists from the frozen RTL, and each of the six has its hand-off
+views in a folder of its own.
+
+======================== ============ ============================================
+database                 state        whole sign-off
+======================== ============ ============================================
+117 MHz base             signed off   SIGNOFF PASS, 29 checks (``release_run_1p3``);
+                                      ``--release`` PASS (30)
+117 MHz weight           signed off   SIGNOFF PASS, 30 checks (``release_run_1p3``);
+                                      ``--release`` PASS (31)
+117 MHz decision gate    signed off   SIGNOFF PASS, 30 checks (``release_run_1p3``);
+                                      ``--release`` PASS (31)
+140 MHz base             signed off   SIGNOFF PASS, 29 checks (``release_run_1p3``);
+                                      ``--release`` PASS (30)
+140 MHz weight           signed off   SIGNOFF PASS, 30 checks (``release_run_1p3``);
+                                      ``--release`` PASS (31)
+140 MHz decision gate    signed off   SIGNOFF PASS, 30 checks (``release_run_1p3``);
+                                      ``--release`` PASS (31)
+======================== ============ ============================================
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* 140 MHz weight revision (ID 0x1C1C0101), metal only, on the routed
+  grade. The same patch as the base's: the weight's next lower bit is
+  registered in a spare flop (``spare_83_flop``, 65.9 um from its logic,
+  renamed ``u_output_unit.divisor[11][7]``), each of the eight inverters
+  into ``word[31:24]`` moves one divisor bit down, and the saturation term
+  and read data bit 0 (the ID) take one spare multiplexer each (158.0 um
+  and 107.5 um from their logic).
+  No cell is added, removed, moved or resized; 22 pins of 14 cells are
+  rewired, on Metal1, Metal2, Metal3, Via1 and Via2 only, so five masks
+  change against the grade and Via3 to TopMetal1 stay. The saturation
+  term lost 0.64 ns of its +5.53 ns; every rewired pin keeps more than
+  +4.8 ns of setup.
+* 140 MHz decision-gate revision (ID 0x1C1C0102), a functional ECO on the
+  routed weight revision: DECISION_GATE becomes a working register, as in
+  the base's revision. 242 instances change against the weight revision
+  (214 added: 33 registers, 138 patch gates, 43 repair cells; 28 removed
+  gates left without loads, one of them a repair buffer; none moved), of
+  the limit of 300. The clock tree is frozen; the new registers take free
+  places on existing leaves and scan chains. Its patch adds the gate's
+  registers to the copy's 140 MHz constraints, so that the qualified
+  crossing covers them.
+* Flow. The grade's core is read from the base's floorplan DEF; the weight
+  script follows the saturation term through repair buffers; each
+  revision's layout stage writes the frozen table of its sign-off, and the
+  build fails when it differs from the committed one; the revisions of
+  both grades are built from one make template each. None of this changed
+  a released database.
+* Own checks. ``make own_grade_metal`` and ``make own_grade_eco`` add the
+  changes checks, the slack before and after through every rewired pin,
+  and the abstract comparison with the base's. CI adds the bench of the
+  grade's decision-gate copy at 7.142 ns.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure below is from ``release_run_1p3``, which rebuilt the six
+databases from a clean checkout of 5813cb4.
+
+============================================ ============== ============== ============== ============== ============== ==============
+figure                                       117 MHz base   117 MHz weight 117 MHz gate   140 MHz base   140 MHz weight 140 MHz gate
+============================================ ============== ============== ============== ============== ============== ==============
+clock                                        117 MHz        117 MHz        117 MHz        140 MHz        140 MHz        140 MHz
+ID                                           0x1C1C0100     0x1C1C0101     0x1C1C0102     0x1C1C0100     0x1C1C0101     0x1C1C0102
+setup slack, slow corner                     +0.892 ns      +0.892 ns      +0.892 ns      +0.223 ns      +0.223 ns      +0.223 ns
+hold slack                                   +0.125 ns      +0.125 ns      +0.125 ns      +0.112 ns      +0.112 ns      +0.113 ns
+decision loop slack, slow corner             +1.053 ns      +1.053 ns      +1.051 ns      +0.479 ns      +0.479 ns      +0.477 ns
+symbol time                                  17,316 cycles  17,316 cycles  17,316 cycles  17,316 cycles  17,316 cycles  17,316 cycles
+utilization                                  52.37%         52.37%         52.44%         52.61%         52.61%         52.68%
+static drop VDD / VSS                        0.20% / 0.16%  0.21% / 0.16%  0.21% / 0.16%  0.24% / 0.20%  0.24% / 0.20%  0.24% / 0.20%
+power on the workload (estimate)             117.7 mW       117.8 mW       117.9 mW       140.8 mW       140.9 mW       141.1 mW
+idle share of cell power (estimate)          3.4%           3.4%           3.6%           3.4%           3.4%           3.5%
+memory clock lead, slow corner               0.75 to 0.94   0.75 to 0.94   0.75 to 0.95   0.62 to 0.91   0.62 to 0.91   0.62 to 0.91
+                                             ns             ns             ns             ns             ns             ns
+memory read margin, slow corner              +1.807 ns      +1.807 ns      +1.807 ns      +0.223 ns      +0.223 ns      +0.223 ns
+============================================ ============== ============== ============== ============== ============== ==============
+
+The die is 5,006,176 um2 in all six. The four databases of release 1.2
+have the DEFs and netlists of ``release_run_1p2``, and the two new ones
+those that ``signoff_grade_metal`` and ``signoff_grade_eco`` judged, byte
+for byte.
+
+Open items
+~~~~~~~~~~
+
+None: the six whole sign-offs of the release run pass, every own check
+passes, and ``signoff run --release`` passed on the six configurations
+(30, 31, 31, 30, 31 and 31 checks). The project keeps no pending list.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The block carries no metal fill and is below the kit's minimum density
+  on Activ and Metal1 to TopMetal1 (Metal5 12.9% and TopMetal1 5.8%
+  against 35% and 25%, from the kit's density deck run alone on the final
+  GDS of the 117 MHz base and the 140 MHz base), so the chip's fill must
+  enter the outline; the sign-off's DRC does not check density.
+* The 140 MHz grade's memory read margin is +0.223 ns in all three of its
+  databases, since one bank's clock leads its registers by 0.623 ns, near
+  the short end of 0.8 +- 0.2 ns; its tree aims the memory clocks at
+  0.7 ns because its routed leads came out 0.1 to 0.25 ns above the tree's
+  own estimate, and the tree taps whole buffer stages, so a lead moves in
+  steps of 0.1 to 0.2 ns.
+* One root clock gate of the 140 MHz grade (``u_gate_branch[3]``) hangs on
+  the clock port's own net, since the tree above it had no room left.
+* The 140 MHz grade's worst clock slew, 0.441 ns at a bank's clock pin at
+  the slow corner, is judged only against the kit's Liberty limit; the
+  constraints set no clock slew limit.
+* Spare clusters lie about 190 um apart, so the 117 MHz weight revision's
+  flop is 110 um and its saturation multiplexer 140 um from their logic
+  (66 um and 158 um at 140 MHz), and the 117 MHz flop's reset leaf is at
+  the fanout limit of 8.
+* A weight rewire that does not route stops the layout stage: taking
+  another cluster or rebuilding a cone from spare gates beside a reachable
+  pin is not written, since both grades routed at the first attempt.
+* ``own_spares`` asks an always-on tree's leaves to reach a spare flop
+  only within 230 um of always-on registers; the reset tree's limits are
+  reported by the layout flow and not by a check of their own.
+* The decision-gate revisions keep three scan links that balance the
+  chains (686, 886 and 1,054 um at 117 MHz; 521, 837 and 1,056 um at
+  140 MHz), and the threshold's third copy sits on clock leaves 510 to
+  688 um (553 to 656 um) from its logic; they use no spare cell.
+* Two clock-gate mutants survive in every database (a gate held open
+  changes only power, and the testbench may not look inside the block).
+* The channels between bank rows are 200 um, not the 70 um of the first
+  plan, since global routing failed at 100 um.
+* The IR figure assumes chip TopMetal2 straps every 150 um, as the
+  integration notes state.
+* The hand-off SPEFs use the kit's nominal extraction rules at both
+  corners, and the timing views leave out path exceptions with -through
+  or -to, so they are tighter than the block.
+* The synthesized bases have 51,240 (117 MHz) and 51,598 (140 MHz) cells,
+  1.6 times the statement of work's estimate of 32,000; the
+  specification's cell plan gives the reasons by unit.
+* The combiner and the slicer each hold a copy of the same block of RTL,
+  left as two copies since the RTL freeze.
+
 Release 1.2
 -----------
 

@@ -152,8 +152,29 @@ clock in the slow view and 0.661 ns in the fast one, at the smallest load.
 Release bars
 ------------
 
-``signoff run --release`` on the six configurations follows this run, in
-the workspace at the same commit, whose final DEFs and netlists are the
-ones above; at the time of this record it had passed on the 117 MHz base
-(``rel1p3_base``, SIGNOFF PASS, 30 checks, 774 s) and had not yet run on
-the other five.
+After it, ``signoff run --release`` ran on the six configurations in the
+workspace at the same commit, whose final DEFs and netlists are the ones
+above, one after the other on 7 cores (the first while the release run's
+own checks ran).
+
+========================================= =====================================================
+configuration                             ``signoff run --release``
+========================================= =====================================================
+117 MHz base (``rel1p3_base``)            SIGNOFF PASS, 30 passed, 774 s
+117 MHz weight (``rel1p3_metal``)         SIGNOFF PASS, 31 passed, 815 s
+117 MHz decision gate (``rel1p3_eco``)    SIGNOFF PASS, 31 passed, 750 s
+140 MHz base (``rel1p3_grade``)           SIGNOFF PASS, 30 passed, 813 s
+140 MHz weight (``rel1p3_grade_metal``)   SIGNOFF PASS, 31 passed, 845 s
+140 MHz gate (``rel1p3_grade_eco``)       SIGNOFF PASS, 31 passed, 844 s
+========================================= =====================================================
+
+Each count includes the lock check and the record check (24 of 24), which
+passed in the workspace. At a release of over 10,000 cells the command
+leaves out the kit's extra DRC rules and says so in a note; the whole
+sign-offs of the release run ran them and passed. Neither kind of run
+checked density or the inside of the kit's SRAMs, as each run's DRC notes
+say. No bar stays open.
+
+CI (``.ci/run``) passed 11 of 11 steps on a clean clone of commit
+f9297ba, which adds this record's first part, with an empty HOME and 4
+threads, in 464 seconds, beside the release bars.

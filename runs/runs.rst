@@ -398,6 +398,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS on all six (29, 30, 30, 29, 30, 30); own checks pass
+   * - rel1p3_base, rel1p3_metal, rel1p3_eco, rel1p3_grade, rel1p3_grade_metal, rel1p3_grade_eco
+     - 09440ab and the patches
+     - 5813cb4
+     - signoff run --release
+     -  
+     -  
+     -  
+     -  
+     - 0
+     - SIGNOFF PASS (30, 31, 31, 30, 31, 31)
 
 Records:
 
