@@ -4,10 +4,9 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is the commit that adds these notes. It differs from commit
-5813cb4, on which the release run was made, only in documents and run
-records. It adds the 140 MHz grade's weight and decision-gate revisions,
-made from the base's
+Release 1.3 is commit 530d1b0. It differs from commit 5813cb4, on which
+the release run was made, only in documents and run records. It adds the
+140 MHz grade's weight and decision-gate revisions, made from the base's
 patches on the routed grade of release 1.2, to the four databases of
 release 1.2, which are unchanged: make still builds them to the same DEFs
 and netlists from the frozen RTL, and each of the six has its hand-off
