@@ -18,6 +18,7 @@ include tools/signoff.mk
 include tools/eco.mk
 include tools/metal.mk
 include tools/grade.mk
+include tools/compact.mk
 
 all: synth equivalence gds handoff metal eco grade grade-equivalence grade_metal grade_eco
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one mode a session
 if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) eq "shift"} {
-  set sdc_file constraints/bazarduzu_icic_shift.sdc
+  set sdc_file $shift_sdc_file
 }
 load_stage 2_place 0
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ set results_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/p
 set netlist_file [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/bazarduzu_icic.v"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc_file constraints/bazarduzu_icic.sdc
+set shift_sdc_file constraints/bazarduzu_icic_shift.sdc
 
 # kit
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
@@ -159,4 +160,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # file of its own; the base and its revisions read none of them
 if {[info exists ::env(FLOW_GRADE)]} {
   source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}
+
+# derivative
+# FLOW_DERIVATIVE names a derivative of the decision-gate revision with an
+# outline of its own, whose settings come from a file of its own
+if {[info exists ::env(FLOW_DERIVATIVE)]} {
+  source [file join [file dirname [info script]] $::env(FLOW_DERIVATIVE).tcl]
 }

@@ -228,39 +228,140 @@ proc branch_ports {branch} {
   }
   return $names
 }
-# clear of the keep-outs, where rows begin at the west edge for the buffers
-set inset [expr {$macro_halo + 2.0}]
-set channel_a_y0 [expr {[dict get $row_y 1] + $bank_height + $inset}]
-set channel_a_y1 [expr {[dict get $row_y 0] - $inset}]
-set channel_a_middle [expr {($channel_a_y0 + $channel_a_y1) / 2}]
-set channel_b_y0 [expr {[dict get $row_y 3] + $bank_height + $inset}]
-set channel_b_y1 [expr {[dict get $row_y 2] - $inset}]
-set channel_b_middle [expr {($channel_b_y0 + $channel_b_y1) / 2}]
-set_io_pin_constraint -pin_names [branch_ports 0] -region left:$channel_a_middle-$channel_a_y1
-set_io_pin_constraint -pin_names [branch_ports 1] -region left:$channel_a_y0-$channel_a_middle
-set_io_pin_constraint -pin_names [branch_ports 2] -region left:$channel_b_middle-$channel_b_y1
-set_io_pin_constraint -pin_names [branch_ports 3] -region left:$channel_b_y0-$channel_b_middle
-
 set common {in_valid in_ready core_rst_n}
 for {set bit 208} {$bit < 214} {incr bit} {
   lappend common "in_data\[$bit\]"
 }
-set band_pins_y0 [expr {$band_y0 + $macro_halo}]
-set band_pins_y1 [expr {$band_y1 - $macro_halo}]
-set_io_pin_constraint -pin_names $common -region left:$band_pins_y0-$band_pins_y1
-set_io_pin_constraint -pin_names core_clk -region left:[expr {$band_middle - 10}]-[expr {$band_middle + 10}]
 
-# east: the stream output between the output memories, the bus above them,
-# test below
-set output_y0 [expr {$band_middle - $output_channel / 2 + $inset}]
-set output_y1 [expr {$band_middle + $output_channel / 2 - $inset}]
-set_io_pin_constraint -pin_names {out_*} -region right:$output_y0-$output_y1
-set above_y0 [expr {$band_middle + $output_channel / 2 + $output_height + $macro_halo}]
-set_io_pin_constraint -pin_names {ahb_* fabric_clk} -region right:$above_y0-$band_pins_y1
-set below_y1 [expr {$band_middle - $output_channel / 2 - $output_height - $macro_halo}]
-set_io_pin_constraint -pin_names {test_mode scan_*} -region right:$band_pins_y0-$below_y1
+# pin regions of a core from y0 to y1, clear of the keep-outs, where rows
+# begin at the west edge for the buffers
+# west: the branches' bits beside their channels, the common inputs and
+# the clock in the central band; east: the stream output between the
+# output memories, the bus above them, test below
+proc pin_regions {y0 y1} {
+  global bank_height channel_a channel_b macro_halo output_channel output_height
+  set inset [expr {$macro_halo + 2.0}]
+  set channel_a_y0 [expr {$y1 - $bank_height - $channel_a + $inset}]
+  set channel_a_y1 [expr {$y1 - $bank_height - $inset}]
+  set channel_a_middle [expr {($channel_a_y0 + $channel_a_y1) / 2}]
+  set channel_b_y0 [expr {$y0 + $bank_height + $inset}]
+  set channel_b_y1 [expr {$y0 + $bank_height + $channel_b - $inset}]
+  set channel_b_middle [expr {($channel_b_y0 + $channel_b_y1) / 2}]
+  set band_y0 [expr {$y0 + 2 * $bank_height + $channel_b}]
+  set band_y1 [expr {$y1 - 2 * $bank_height - $channel_a}]
+  set band_middle [expr {($band_y0 + $band_y1) / 2}]
+  set band_pins_y0 [expr {$band_y0 + $macro_halo}]
+  set band_pins_y1 [expr {$band_y1 - $macro_halo}]
+  return [dict create \
+    branch0 [list left $channel_a_middle $channel_a_y1] \
+    branch1 [list left $channel_a_y0 $channel_a_middle] \
+    branch2 [list left $channel_b_middle $channel_b_y1] \
+    branch3 [list left $channel_b_y0 $channel_b_middle] \
+    common [list left $band_pins_y0 $band_pins_y1] \
+    clock [list left [expr {$band_middle - 10}] [expr {$band_middle + 10}]] \
+    output [list right [expr {$band_middle - $output_channel / 2 + $inset}] [expr {$band_middle + $output_channel / 2 - $inset}]] \
+    bus [list right [expr {$band_middle + $output_channel / 2 + $output_height + $macro_halo}] $band_pins_y1] \
+    test [list right $band_pins_y0 [expr {$band_middle - $output_channel / 2 - $output_height - $macro_halo}]]]
+}
+set pin_groups [dict create branch0 [branch_ports 0] branch1 [branch_ports 1] branch2 [branch_ports 2] \
+  branch3 [branch_ports 3] common $common clock core_clk output {out_*} bus {ahb_* fabric_clk} test {test_mode scan_*}]
+
+# a derivative on another outline keeps the base's pin order: each pin is
+# moved from its place in its group's region of the base to the same share
+# of that region here, on the tracks, and then pushed apart to one track
+proc pin_group {name} {
+  foreach group {branch0 branch1 branch2 branch3 common clock output bus test} {
+    foreach pattern [dict get $::pin_groups $group] {
+      if {$pattern eq $name || ([string match {*\**} $pattern] && [string match $pattern $name])} {
+        return $group
+      }
+    }
+  }
+  error "floorplan: pin $name belongs to no pin group"
+}
+
+proc map_pins {def_file} {
+  global margin_y core_y0 core_y1 core_x1 margin_x track_pitch_y
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] ||
+      ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> die_x die_y] ||
+      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "floorplan: no units, die area or PINS section in $def_file"
+  }
+  set source_width [expr {double($die_x) / $units}]
+  set source [pin_regions $margin_y [expr {double($die_y) / $units - $margin_y}]]
+  set target [pin_regions $core_y0 $core_y1]
+  set width [expr {$core_x1 + $margin_x}]
+
+  # the clock sits among the common inputs and moves with them
+  set placed {}
+  foreach entry [regexp -all -inline {\- \S+ \+ NET[^;]*;} $pins] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+        $entry -> name layer x0 y0 x1 y1 x y]} {
+      error "floorplan: pin entry not understood: $entry"
+    }
+    set group [pin_group $name]
+    if {$group eq "clock"} {
+      set group common
+    }
+    lassign [dict get $source $group] side low high
+    lassign [dict get $target $group] target_side target_low target_high
+    set y [expr {double($y) / $units}]
+    if {$y < $low || $y > $high} {
+      error "floorplan: pin $name at y $y um lies outside its region $low-$high um in $def_file"
+    }
+    set x [expr {double($x) / $units}]
+    if {$side eq "right"} {
+      set x [expr {$width - ($source_width - $x)}]
+    }
+    set share [expr {($y - $low) / ($high - $low)}]
+    set place [expr {round(($target_low + $share * ($target_high - $target_low)) / $track_pitch_y) * $track_pitch_y}]
+    dict lappend placed $group [list $y $place $name $layer $x [expr {double($x1 - $x0) / $units}] \
+      [expr {double($y1 - $y0) / $units}]]
+  }
+
+  dict for {group members} $placed {
+    lassign [dict get $target $group] side low high
+    set members [lsort -real -index 0 $members]
+    set count [llength $members]
+    if {($count - 1) * $track_pitch_y > $high - $low} {
+      error "floorplan: $count pins of group $group do not fit $low-$high um"
+    }
+    set places [lmap member $members {lindex $member 1}]
+    for {set index 1} {$index < $count} {incr index} {
+      lset places $index [expr {max([lindex $places $index], [lindex $places $index-1] + $track_pitch_y)}]
+    }
+    set top [expr {floor($high / $track_pitch_y) * $track_pitch_y}]
+    lset places end [expr {min([lindex $places end], $top)}]
+    for {set index [expr {$count - 2}]} {$index >= 0} {incr index -1} {
+      lset places $index [expr {min([lindex $places $index], [lindex $places $index+1] - $track_pitch_y)}]
+    }
+    foreach member $members y $places {
+      lassign $member -> -> name layer x width_pin height_pin
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width_pin $height_pin]
+    }
+  }
+  set mapped [concat {*}[lmap {group members} $placed {lmap member $members {lindex $member 2}}]]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $mapped} {
+      error "floorplan: pin [$bterm getName] is not in $def_file"
+    }
+  }
+  puts "floorplan: [llength $mapped] pins placed in the order of $def_file"
+}
+
+dict for {group region} [pin_regions $core_y0 $core_y1] {
+  lassign $region side low high
+  set_io_pin_constraint -pin_names [dict get $pin_groups $group] -region $side:$low-$high
+}
 if {[info exists pin_source]} {
   copy_pins $pin_source
+} elseif {[info exists pin_order_source]} {
+  map_pins $pin_order_source
 } else {
   place_pins -hor_layers $pin_layer -ver_layers Metal4 -min_distance 1 -min_distance_in_tracks
 }

@@ -117,14 +117,17 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed or routed DEF and the flow's settings to the floorplan and scan plan.")
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--config", type=Path, default=Path("flow/config.tcl"))
+    parser.add_argument("--derivative", type=Path, help="a derivative's settings, read after the config")
     parser.add_argument("--lef", type=Path, action="append", help="LEF files; default: the kit's cells and memories")
     parser.add_argument("--tolerance", type=float, default=5.0, help="utilization tolerance in points")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.config):
-        if not path.exists():
+    for path in (args.def_file, args.config, args.derivative):
+        if path and not path.exists():
             sys.exit(f"check_floorplan: FAIL: no file {path}")
     settings = read_settings(args.config)
+    if args.derivative:
+        settings.update(read_settings(args.derivative))
     lefs = args.lef or [PLATFORM / "lef" / "sg13g2_stdcell.lef", *sorted((SRAM / "lef").glob("RM_IHPSG13_*.lef"))]
     library = read_lef(lefs)
     design = read_def(args.def_file)
