@@ -77,7 +77,7 @@ $(eval $(call compact_equivalence,$(COMPACT_SYNTH_NETLIST),$(COMPACT_DIR)/eq))
 # layout stages
 COMPACT_PNR := FLOW_DERIVATIVE=compact PNR_DIR=$(COMPACT_PNR_DIR) SYNTH_NETLIST=$(COMPACT_SYNTH_NETLIST) $(PNR)
 COMPACT_SHARED = $(PNR_SHARED) flow/compact.tcl
-compact_input_floorplan := $(COMPACT_SYNTH_NETLIST)
+compact_input_floorplan := $(COMPACT_SYNTH_NETLIST) $(PNR_DIR)/floorplan.done
 compact_input_place := $(COMPACT_PNR_DIR)/floorplan.done
 compact_input_cts := $(COMPACT_PNR_DIR)/place.done
 compact_input_route := $(COMPACT_PNR_DIR)/cts.done
