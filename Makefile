@@ -20,7 +20,7 @@ include tools/metal.mk
 include tools/grade.mk
 include tools/compact.mk
 
-all: synth equivalence gds handoff metal eco grade grade-equivalence grade_metal grade_eco
+all: synth equivalence gds handoff metal eco grade grade-equivalence grade_metal grade_eco compact
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -32,15 +32,17 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
-handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff grade-handoff grade-metal-handoff grade-eco-handoff
+handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff grade-handoff grade-metal-handoff grade-eco-handoff compact-handoff
 
 place-check: $(PNR_DIR)/check_place.done
 equivalence-place: $(EQ_PLACE_PASS)
 
 # own checks of the layout
+OWN_UTILIZATION_TARGET ?= 52
 OWN_UTILIZATION_CEILING ?=
 own_utilization:
-	python3 scripts/placed_utilization.py --def $(OWN_DEF) --lef $(OWN_LEF) $(if $(OWN_UTILIZATION_CEILING),--ceiling-pct $(OWN_UTILIZATION_CEILING))
+	python3 scripts/placed_utilization.py --def $(OWN_DEF) --lef $(OWN_LEF) --target-pct $(OWN_UTILIZATION_TARGET) \
+	  $(if $(OWN_UTILIZATION_CEILING),--ceiling-pct $(OWN_UTILIZATION_CEILING))
 
 .PHONY: own_spares
 own_spares:
@@ -156,9 +158,10 @@ GRADE_OWN := OWN_DIR=$(GRADE_OWN_DIR) OWN_NETLIST=$(GRADE_PNR_DIR)/5_final.v OWN
 
 .PHONY: own_grade own_abstract own_grade_metal own_grade_eco
 ABSTRACT_CANDIDATE ?= $(GRADE_PNR_DIR)/handoff/bazarduzu_icic.lef
+ABSTRACT_OUTLINE ?=
 own_abstract:
 	python3 scripts/compare_abstract.py --reference $(PNR_DIR)/handoff/bazarduzu_icic.lef \
-	  --candidate $(ABSTRACT_CANDIDATE)
+	  --candidate $(ABSTRACT_CANDIDATE) $(if $(ABSTRACT_OUTLINE),--outline $(ABSTRACT_OUTLINE))
 
 own_grade:
 	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract; do \
@@ -218,7 +221,25 @@ own_grade_eco: $(GRADE_ECO_DIR)/own/cases.done
 	  $(MAKE) --no-print-directory $$check $(GRADE_ECO_OWN) || failed=1; \
 	done; exit $$failed
 
-# sign-off of the six databases, then the own checks of each on its parasitics
+# own checks of the compact derivative, on the parasitics of its own
+# sign-off, with the gate enabled for power; its utilization is held to
+# 60 +- 1%, and its abstract to its own outline and the base's pin order
+$(eval $(call gate_cases,COMPACT))
+COMPACT_PARASITICS ?= build/signoff/bazarduzu_icic_compact/parasitics
+COMPACT_OWN := OWN_DIR=$(COMPACT_DIR)/own OWN_NETLIST=$(COMPACT_PNR_DIR)/5_final.v \
+  OWN_DEF=$(COMPACT_PNR_DIR)/5_final.def OWN_RTL='$(COMPACT_RTL)' OWN_BENCH='$(COMPACT_BENCH)' \
+  OWN_SDC=$(COMPACT_SDC) OWN_PARASITICS=$(COMPACT_PARASITICS) OWN_UTILIZATION_TARGET=60 \
+  OWN_IDLE_RUN='+test=idle +cases=$(COMPACT_GATE_CASES)' OWN_LOAD_RUN='+test=workload +cases=$(COMPACT_GATE_CASES)' \
+  LOOP_NETLIST=$(COMPACT_PNR_DIR)/5_final.v LOOP_SDC=$(COMPACT_SDC) \
+  ABSTRACT_CANDIDATE=$(COMPACT_PNR_DIR)/handoff/bazarduzu_icic_compact.lef ABSTRACT_OUTLINE=$(COMPACT_PNR_DIR)/5_final.def
+
+.PHONY: own_compact
+own_compact: $(COMPACT_DIR)/own/cases.done
+	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract; do \
+	  $(MAKE) --no-print-directory $$check $(COMPACT_OWN) || failed=1; \
+	done; exit $$failed
+
+# sign-off of the seven databases, then the own checks of each on its parasitics
 # every step runs, so that each miss is printed, and the target fails if
 # any of them failed; SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_DIR := build/signoff/bazarduzu_icic
@@ -231,10 +252,12 @@ signoff: all
 	signoff run signoff/bazarduzu_icic_140.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140 || failed=1; \
 	signoff run signoff/bazarduzu_icic_140_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140_metal || failed=1; \
 	signoff run signoff/bazarduzu_icic_140_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140_eco || failed=1; \
+	signoff run signoff/bazarduzu_icic_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_compact || failed=1; \
 	$(MAKE) --no-print-directory own_base OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_metal METAL_PARASITICS=$(SIGNOFF_DIR)_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_grade GRADE_PARASITICS=$(SIGNOFF_DIR)_140/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_grade_metal GRADE_METAL_PARASITICS=$(SIGNOFF_DIR)_140_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_grade_eco GRADE_ECO_PARASITICS=$(SIGNOFF_DIR)_140_eco/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_compact COMPACT_PARASITICS=$(SIGNOFF_DIR)_compact/parasitics || failed=1; \
 	exit $$failed

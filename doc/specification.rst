@@ -447,6 +447,83 @@ reads none of its settings:
 * Placement, the reset trees, the spare cells, scan and the margins of
   repair are the base's.
 
+Compact derivative
+------------------
+
+The compact derivative serves a lower-cost demodulator chip that gives the
+canceller a smaller slot. It is a new layout of the 117 MHz decision-gate
+revision's function: the frozen RTL with the weight and decision-gate
+patches applied to a copy, synthesized and laid out as a database of its
+own, with no ECO stacked on it. Its ports, registers, ID (0x1C1C0102),
+memories, testbench, clocks and the 117 MHz targets of timing, power and
+test are those of the decision-gate revision. Its outline is its own, at
+60% utilization, so a chip takes it in a place of its own and never in
+place of the base. The 52% outline of the statement of work belongs to the
+base and its revisions.
+
+The outline follows from the derivative's synthesized netlist as the base's
+did. The allowance for the trees and repair and the spare cells' area are
+those of its first layout (``compact_a1``), whose trees and repair added
+9.6% to the scan netlist and whose 85 spare clusters held 16,348 um2.
+
+================================ ==============
+term                             area (um2)
+================================ ==============
+cells of the patched netlist     829,634
+growth of the scan swap          121,870
+clock tree and repair, 9.6%      91,344
+spare cells                      16,348
+macros                           1,537,222
+sum over 0.60                    4,327,364
+================================ ==============
+
+At 1.4 tall to 1 wide, rounded up to whole sites and rows, this gives a
+core of 1,758.24 x 2,464.56 um (4.333 mm2) and, with the base's margins, a
+die of 1,767.84 x 2,479.68 um (4,383,636 um2), 12.4% below the base's
+5,006,176 um2. The die must not exceed 4,450,000 um2. The utilization of
+the final layout, measured as for the base, must be 60% within one point.
+At 1.4 to 1 the width reaches two banks and the 140 um gap at about 63%.
+
+The bands are the base's, since the data flow has not changed, and the
+floorplan stage derives the macro places, keep-outs, channels, pin regions
+and supply grid from the outline.
+
+=============================== ================ ================
+band                            base             derivative
+=============================== ================ ================
+gap between the banks of a row  310.72 um        189.28 um
+channels A and B                200 um           200 um
+central band                    1,469.30 um      1,299.20 um
+central band net of its         2.37 mm2         1.90 mm2
+memories and keep-outs
+=============================== ================ ================
+
+The channels keep 200 um, because their demand does not shrink with the
+outline: every bank's pin registers and registered operands still run
+along them to the gap, and global routing failed at 100 um in the base.
+Between its keep-outs the gap holds 352 tracks on each of Metal2 and
+Metal4, about 420 together after the global router's derating. The logic
+of the central band is about 25% denser than in the base. The paths that
+lie in it are the combiner's table path (``u_combine.base_table`` to
+``u_combine.loop_multiples``), the decision loop, and the transport
+registers into the regeneration products. The memory read paths are set by
+the access time and the clock lead, not by the outline.
+
+The pins stay on the west and east edges in the base's order and on its
+layers. Each pin keeps its share of its group's region (a branch's half of
+a channel, the common inputs and the clock in the central band, the
+stream output between the output memories, the bus above them and test
+below), moved to the same region of the derivative's outline and onto the
+tracks. The supply pins are the TopMetal1 straps of the derivative's own
+grid, so its IR feed points are its own.
+
+The derivative's flow differs from the base's in these settings, which the
+base reads none of: the patched copy's two constraint files, the
+utilization, allowance and spare area above, the pin order, and the names
+of its hand-off views (``bazarduzu_icic_compact``). Synthesis, placement,
+the clock and reset trees, the spare grid at a pitch of at most 200 um,
+scan, routing and the margins of repair are the base's.
+
 Cell plan
 ---------
 

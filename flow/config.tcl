@@ -33,6 +33,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set utilization 0.52
 set aspect_ratio 1.4
 set repair_allowance 0.091
+# the spare cells came after the outline was fixed
+set spare_area 0.0
 set core_margin 4.8
 set bank_gap_min 140.0
 # each channel carries the data of two bank rows to the gap between the

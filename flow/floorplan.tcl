@@ -31,10 +31,11 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + [master_area $scan_master] - [master_area $master]}]
   }
 }
-set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_allowance)}]
+set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $repair_allowance) + $spare_area}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.0f um2, scan adds %.0f, with %.0f%% for tree and repair %.0f; macros %.0f um2; core %.0f um2 at %.0f%%" \
-  $cell_area $scan_growth [expr {100 * $repair_allowance}] $placed_area $macro_area $core_area [expr {100 * $utilization}]]
+puts [format "floorplan: cells %.0f um2, scan adds %.0f, with %.1f%% for tree and repair and %.0f of spares %.0f; macros %.0f um2; core %.0f um2 at %.0f%%" \
+  $cell_area $scan_growth [expr {100 * $repair_allowance}] $spare_area $placed_area $macro_area $core_area \
+  [expr {100 * $utilization}]]
 
 # macros by name
 set banks {}
