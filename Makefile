@@ -105,10 +105,12 @@ ECO_OWN := OWN_DIR=$(ECO_OWN_DIR) OWN_NETLIST=$(ECO_PNR_DIR)/5_final.v OWN_DEF=$
   OWN_RTL='$(ECO_RTL)' OWN_BENCH='$(ECO_BENCH)' OWN_SDC=$(ECO_SDC) \
   OWN_IDLE_RUN='+test=idle +cases=$(ECO_GATE_CASES)' OWN_LOAD_RUN='+test=workload +cases=$(ECO_GATE_CASES)' \
   OWN_PARASITICS=$(ECO_PARASITICS) \
-  LOOP_NETLIST=$(ECO_PNR_DIR)/5_final.v LOOP_SDC=$(ECO_SDC)
+  LOOP_NETLIST=$(ECO_PNR_DIR)/5_final.v LOOP_SDC=$(ECO_SDC) \
+  PORT_ARC_VIEW=$(ECO_PNR_DIR)/handoff/bazarduzu_icic_slow.lib PORT_ARC_NETLIST=$(ECO_PNR_DIR)/5_final.v \
+  PORT_ARC_DEF=$(ECO_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(ECO_PARASITICS) PORT_ARC_SDC=$(ECO_SDC)
 
 own_eco: $(ECO_OWN_DIR)/cases.done
-	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop; do \
+	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || failed=1; \
 	done; exit $$failed
 
@@ -132,17 +134,19 @@ METAL_OWN := OWN_DIR=$(METAL_OWN_DIR) OWN_NETLIST=$(METAL_PNR_DIR)/5_final.v OWN
   OWN_RTL='$(METAL_RTL)' OWN_BENCH='$(METAL_BENCH)' OWN_SDC=$(METAL_SDC) \
   OWN_IDLE_RUN='+test=idle +cases=$(METAL_SOURCE)/tests/cases' OWN_LOAD_RUN='+test=workload +cases=$(METAL_SOURCE)/tests/cases' \
   OWN_PARASITICS=$(METAL_PARASITICS) \
-  LOOP_NETLIST=$(METAL_PNR_DIR)/5_final.v LOOP_SDC=$(METAL_SDC)
+  LOOP_NETLIST=$(METAL_PNR_DIR)/5_final.v LOOP_SDC=$(METAL_SDC) \
+  PORT_ARC_VIEW=$(METAL_PNR_DIR)/handoff/bazarduzu_icic_slow.lib PORT_ARC_NETLIST=$(METAL_PNR_DIR)/5_final.v \
+  PORT_ARC_DEF=$(METAL_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(METAL_PARASITICS) PORT_ARC_SDC=$(METAL_SDC)
 
 own_metal:
-	failed=0; for check in own_metal_changes own_scan own_reset own_utilization own_power own_clock own_loop; do \
+	failed=0; for check in own_metal_changes own_scan own_reset own_utilization own_power own_clock own_loop own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(METAL_OWN) || failed=1; \
 	done; exit $$failed
 
 # own checks of the base, on the parasitics of its sign-off
 .PHONY: own_base
 own_base:
-	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop; do \
+	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
 
@@ -154,7 +158,9 @@ GRADE_PARASITICS ?= build/signoff/bazarduzu_icic_140/parasitics
 GRADE_OWN := OWN_DIR=$(GRADE_OWN_DIR) OWN_NETLIST=$(GRADE_PNR_DIR)/5_final.v OWN_DEF=$(GRADE_PNR_DIR)/5_final.def \
   OWN_SDC=$(GRADE_SDC) OWN_IDLE_RUN='+test=idle +period_ns=7.142' OWN_LOAD_RUN='+test=workload +period_ns=7.142' \
   OWN_PARASITICS=$(GRADE_PARASITICS) OWN_UTILIZATION_CEILING=52.9 \
-  LOOP_NETLIST=$(GRADE_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_SDC)
+  LOOP_NETLIST=$(GRADE_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_SDC) \
+  PORT_ARC_VIEW=$(GRADE_PNR_DIR)/handoff/bazarduzu_icic_slow.lib PORT_ARC_NETLIST=$(GRADE_PNR_DIR)/5_final.v \
+  PORT_ARC_DEF=$(GRADE_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(GRADE_PARASITICS) PORT_ARC_SDC=$(GRADE_SDC)
 
 .PHONY: own_grade own_abstract own_grade_metal own_grade_eco
 ABSTRACT_CANDIDATE ?= $(GRADE_PNR_DIR)/handoff/bazarduzu_icic.lef
@@ -163,8 +169,22 @@ own_abstract:
 	python3 scripts/compare_abstract.py --reference $(PNR_DIR)/handoff/bazarduzu_icic.lef \
 	  --candidate $(ABSTRACT_CANDIDATE) $(if $(ABSTRACT_OUTLINE),--outline $(ABSTRACT_OUTLINE))
 
+# clock-to-output of the slow hand-off view against the sign-off's slow
+# timing of the same arc, the base's unless a target names another database
+.PHONY: own_port_arc
+PORT_ARC_VIEW ?= $(PNR_DIR)/handoff/bazarduzu_icic_slow.lib
+PORT_ARC_NETLIST ?= $(PNR_DIR)/5_final.v
+PORT_ARC_DEF ?= $(PNR_DIR)/5_final.def
+PORT_ARC_PARASITICS ?= $(OWN_PARASITICS)
+PORT_ARC_SDC ?= constraints/bazarduzu_icic.sdc
+own_port_arc:
+	python3 scripts/port_arc.py --view $(PORT_ARC_VIEW) --netlist $(PORT_ARC_NETLIST) --def $(PORT_ARC_DEF) \
+	  --spef $(PORT_ARC_PARASITICS)/slow_1p08V_125C.spef --sdc $(PORT_ARC_SDC) \
+	  --lef $(OWN_LEF) --lib $(call own_libs,slow_1p08V_125C,slow_1p08V_125C) \
+	  --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/port_arc
+
 own_grade:
-	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract; do \
+	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_OWN) || failed=1; \
 	done; exit $$failed
 
@@ -179,7 +199,9 @@ GRADE_METAL_OWN := OWN_DIR=$(GRADE_METAL_DIR)/own OWN_NETLIST=$(GRADE_METAL_PNR_
   OWN_LOAD_RUN='+test=workload +period_ns=7.142 +cases=$(GRADE_METAL_SOURCE)/tests/cases' \
   LOOP_NETLIST=$(GRADE_METAL_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_METAL_SDC) \
   METAL_CHANGES_START=$(GRADE_METAL_START) METAL_CHANGES_LAYOUT=$(GRADE_METAL_PNR_DIR) \
-  ABSTRACT_CANDIDATE=$(GRADE_METAL_PNR_DIR)/handoff/bazarduzu_icic.lef
+  ABSTRACT_CANDIDATE=$(GRADE_METAL_PNR_DIR)/handoff/bazarduzu_icic.lef \
+  PORT_ARC_VIEW=$(GRADE_METAL_PNR_DIR)/handoff/bazarduzu_icic_slow.lib PORT_ARC_NETLIST=$(GRADE_METAL_PNR_DIR)/5_final.v \
+  PORT_ARC_DEF=$(GRADE_METAL_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(GRADE_METAL_PARASITICS) PORT_ARC_SDC=$(GRADE_METAL_SDC)
 
 # slack through every pin that the weight change rewires, and from the
 # register that feeds the new one: on the grade with the grade's
@@ -199,7 +221,7 @@ own_weight_slack:
 	$(call own_weight_slack,fast_1p32V_m40C,fast_1p32V_m40C,fast_1p32V_m55C,$(GRADE_METAL_PNR_DIR),$(OWN_PARASITICS),after)
 
 own_grade_metal:
-	failed=0; for check in own_metal_changes own_weight_slack own_scan own_reset own_utilization own_power own_clock own_loop own_abstract; do \
+	failed=0; for check in own_metal_changes own_weight_slack own_scan own_reset own_utilization own_power own_clock own_loop own_abstract own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_METAL_OWN) || failed=1; \
 	done; exit $$failed
 
@@ -214,10 +236,12 @@ GRADE_ECO_OWN := OWN_DIR=$(GRADE_ECO_DIR)/own OWN_NETLIST=$(GRADE_ECO_PNR_DIR)/5
   OWN_LOAD_RUN='+test=workload +period_ns=7.142 +cases=$(GRADE_ECO_GATE_CASES)' \
   LOOP_NETLIST=$(GRADE_ECO_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_ECO_SDC) \
   CHANGES_START=$(GRADE_ECO_START) CHANGES_LAYOUT=$(GRADE_ECO_PNR_DIR) \
-  ABSTRACT_CANDIDATE=$(GRADE_ECO_PNR_DIR)/handoff/bazarduzu_icic.lef
+  ABSTRACT_CANDIDATE=$(GRADE_ECO_PNR_DIR)/handoff/bazarduzu_icic.lef \
+  PORT_ARC_VIEW=$(GRADE_ECO_PNR_DIR)/handoff/bazarduzu_icic_slow.lib PORT_ARC_NETLIST=$(GRADE_ECO_PNR_DIR)/5_final.v \
+  PORT_ARC_DEF=$(GRADE_ECO_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(GRADE_ECO_PARASITICS) PORT_ARC_SDC=$(GRADE_ECO_SDC)
 
 own_grade_eco: $(GRADE_ECO_DIR)/own/cases.done
-	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop own_abstract; do \
+	failed=0; for check in own_eco_changes own_scan own_reset own_utilization own_power own_clock own_loop own_abstract own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_ECO_OWN) || failed=1; \
 	done; exit $$failed
 
