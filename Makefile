@@ -255,11 +255,13 @@ COMPACT_OWN := OWN_DIR=$(COMPACT_DIR)/own OWN_NETLIST=$(COMPACT_PNR_DIR)/5_final
   OWN_SDC=$(COMPACT_SDC) OWN_PARASITICS=$(COMPACT_PARASITICS) OWN_UTILIZATION_TARGET=60 \
   OWN_IDLE_RUN='+test=idle +cases=$(COMPACT_GATE_CASES)' OWN_LOAD_RUN='+test=workload +cases=$(COMPACT_GATE_CASES)' \
   LOOP_NETLIST=$(COMPACT_PNR_DIR)/5_final.v LOOP_SDC=$(COMPACT_SDC) \
-  ABSTRACT_CANDIDATE=$(COMPACT_PNR_DIR)/handoff/bazarduzu_icic_compact.lef ABSTRACT_OUTLINE=$(COMPACT_PNR_DIR)/5_final.def
+  ABSTRACT_CANDIDATE=$(COMPACT_PNR_DIR)/handoff/bazarduzu_icic_compact.lef ABSTRACT_OUTLINE=$(COMPACT_PNR_DIR)/5_final.def \
+  PORT_ARC_VIEW=$(COMPACT_PNR_DIR)/handoff/bazarduzu_icic_compact_slow.lib PORT_ARC_NETLIST=$(COMPACT_PNR_DIR)/5_final.v \
+  PORT_ARC_DEF=$(COMPACT_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(COMPACT_PARASITICS) PORT_ARC_SDC=$(COMPACT_SDC)
 
 .PHONY: own_compact
 own_compact: $(COMPACT_DIR)/own/cases.done
-	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract; do \
+	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(COMPACT_OWN) || failed=1; \
 	done; exit $$failed
 

@@ -14,3 +14,10 @@ set spare_area 16348.0
 
 # pins in the base's order
 set pin_order_source build/pnr/1_floorplan.def
+
+# memory clocks
+# Every net above the branch 3 root gate was full on the derivative's first
+# layouts, so the gate stayed on its leaf and its banks' clocks led their
+# registers by only 0.51 to 0.55 ns. Such a gate moves onto the clock
+# port's own net, as on the 140 MHz grade.
+set gate_port_tap 1

@@ -117,7 +117,12 @@ write_timing_model -library_name ${view_name}_$corner $handoff_dir/${view_name}_
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$view_name.lef
   write_verilog -remove_cells $fill_cells $handoff_dir/$view_name.v
-  file copy -force $delivered_sdc $shift_sdc_file $handoff_dir
+  if {$view_name eq $design_name} {
+    file copy -force $delivered_sdc $shift_sdc_file $handoff_dir
+  } else {
+    file copy -force $delivered_sdc $handoff_dir/$view_name.sdc
+    file copy -force $shift_sdc_file $handoff_dir/${view_name}_shift.sdc
+  }
   file copy -force $results_dir/5_final.gds $handoff_dir/$view_name.gds
 }
 puts "handoff: $corner views in $handoff_dir"
