@@ -480,3 +480,86 @@ gave rows U1 to U4.
      - the base revisions' DEF and netlist hashes, unchanged against
        release 1.2; the grade revisions' run record; ``frozen.pass`` in
        each revision's build, seen to fail on an edited table
+
+Release 1.4
+-----------
+
+A reading of the plan for the compact derivative and of the released
+project, with the floorplan, gap and channel figures recomputed from the
+kit's SRAM sizes, gave rows V1 to V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - V1
+     - The hand-off extracts once a corner with the kit's nominal rules and
+       writes both the SPEF and the Liberty view from it, while the
+       sign-off times the slow corner with 12% more wire capacitance and
+       the fast corner with 12% less. A chip that times the block with the
+       slow views is optimistic. Rescaling only the SPEF would leave the
+       slow Liberty view on nominal arcs, and the change re-issues the
+       views of the six released databases.
+     - serious
+     - Each corner's SPEF carries the parasitics as the sign-off scales
+       them, and the corner's Liberty view is timed from that SPEF. An own
+       check compares the ``out_valid`` clock-to-output arc of each slow
+       view with the sign-off's slow timing of the same arc. The release
+       notes say that 1.4 re-issues the views of the six 1.3 databases
+       with their DEFs and netlists unchanged.
+     - ``make own_port_arc`` on all seven databases; the record "Corner
+       parasitics in the hand-off views"
+   * - V2
+     - Every configuration included the feed points written from the
+       base's DEF, out to x = 1,870.6 um and y = 2,625 um, which miss the
+       derivative's straps. Rewriting the shared file would move the
+       released databases' feed points and drop figures.
+     - minor
+     - The derivative has a feed file of its own
+       (``signoff/power_sources_compact.toml``), written by the same
+       generator from its final DEF and included only by its
+       configuration; the build fails when it differs from the one that
+       the final DEF gives.
+     - ``signoff_compact``: static drop 0.12% on VDD and 0.11% on VSS
+   * - V3
+     - The plan called the derivative's targets every target of the base,
+       but the statement of work fixes the outline at 52%, and the
+       derivative is at 60%. It also read the lock's ``cells = 64000`` as
+       a ceiling of 64,000 synthesized cells, which is not how the
+       sign-off applies it.
+     - minor
+     - The derivative's outline is its own, from its specification, and
+       the README shows the 52% row for the base and its revisions only.
+       The size row states what the sign-off applies: logic cells, buffers
+       and ties aside, at most 1.5 times the locked 64,000.
+     - README and specification, section "Compact derivative"
+   * - V4
+     - The plan said the shorter distances help the memory paths, but the
+       read register sits in front of its pin, so the read margin is set
+       by the access time and the clock lead. The paths in the denser
+       central band are the combiner's table path, the decision loop and
+       the transport registers into the regeneration products, and the
+       band's logic is about 25% denser, not a fifth.
+     - minor
+     - Claim dropped. The table path, the loop and the transport paths are
+       read in placed timing of each attempt and at sign-off; the density
+       is corrected in the specification.
+     - the derivative's run record: placed and signed-off slack of the
+       three paths and the worst path of each group
+   * - V5
+     - The derivative's views carry the module name ``bazarduzu_icic`` and
+       ID 0x1C1C0102, as both decision-gate revisions do, on another die,
+       and the integration notes said that a chip takes any database in
+       the same place.
+     - minor
+     - The integration notes give the derivative a row and outline of its
+       own, its view files are named ``bazarduzu_icic_compact``, and the
+       own abstract check holds it to its own outline and to the base's
+       pin names, edges, order and layers.
+     - ``make own_compact`` (abstract in the own-outline mode); the
+       integration notes

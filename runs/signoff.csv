@@ -87,6 +87,28 @@ bazarduzu_icic_140_metal,setup_slack_ns,0.223221
 bazarduzu_icic_140_metal,synth_cells,51710
 bazarduzu_icic_140_metal,timed_endpoints,50934
 bazarduzu_icic_140_metal,wire_length_um,4.37589e+06
+bazarduzu_icic_compact,bench_busy1_end_ns,3631
+bazarduzu_icic_compact,bench_busy1_start_ns,1247
+bazarduzu_icic_compact,bench_busy2_end_ns,51015
+bazarduzu_icic_compact,bench_busy2_start_ns,43632
+bazarduzu_icic_compact,bench_busy_end_ns,293297
+bazarduzu_icic_compact,bench_busy_start_ns,854
+bazarduzu_icic_compact,bench_idle_end_ns,43632
+bazarduzu_icic_compact,bench_idle_start_ns,4486
+bazarduzu_icic_compact,bench_symbol_cycles,17316
+bazarduzu_icic_compact,cell_area_um2,1.05936e+06
+bazarduzu_icic_compact,core_area_um2,4.33329e+06
+bazarduzu_icic_compact,die_area_um2,4.38368e+06
+bazarduzu_icic_compact,excepted_endpoints,17494
+bazarduzu_icic_compact,exceptions,31
+bazarduzu_icic_compact,hold_slack_ns,0.119466
+bazarduzu_icic_compact,max_delays_ns,55
+bazarduzu_icic_compact,period_ns,8.547
+bazarduzu_icic_compact,power_mw,117.42
+bazarduzu_icic_compact,setup_slack_ns,1.15075
+bazarduzu_icic_compact,synth_cells,51253
+bazarduzu_icic_compact,timed_endpoints,51132
+bazarduzu_icic_compact,wire_length_um,4.30067e+06
 bazarduzu_icic_eco,bench_busy1_end_ns,3631
 bazarduzu_icic_eco,bench_busy1_start_ns,1247
 bazarduzu_icic_eco,bench_busy2_end_ns,51015
