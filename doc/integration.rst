@@ -1,13 +1,14 @@
 Integration notes
 =================
 
-Bazarduzu-ICIC is delivered as a hard block in six databases of release
-1.3, each with the same outline, pins, supplies and port budgets, so the
-chip takes any one of them in the same place. There are two speed grades,
-117 MHz and 140 MHz, and each grade comes in three revisions that stack on
-each other: the base, the weight revision and the decision-gate revision.
-This page gives what the chip needs beyond the ports and registers of the
-interface description.
+Bazarduzu-ICIC is delivered as a hard block in seven databases of release
+1.4. Six of them, in two speed grades of three stacked revisions each,
+share one outline, one set of pin places, the supply straps and the port
+budgets, so the chip takes any of those six in the same place. The
+seventh, the compact derivative, has the function of the 117 MHz
+decision-gate revision on an outline of its own, so the chip gives it a
+place of its own. This page gives what the chip needs beyond the ports and
+registers of the interface description.
 
 Databases
 ---------
@@ -15,18 +16,21 @@ Databases
 Within a grade, each revision is made on the routed database of the one
 before it and keeps its cells in their places. The 140 MHz grade's base is
 laid out anew from the frozen RTL and stands beside the 117 MHz base; its
-two revisions are made from the same patches as the 117 MHz ones.
+two revisions are made from the same patches as the 117 MHz ones. The
+compact derivative is a new layout of the frozen RTL with the weight and
+decision-gate patches, at 60% utilization.
 
-======= ============== ============ ======== ========================================== ===========================
-grade   revision       ID           clock    sign-off configuration                     views (``make handoff``)
-======= ============== ============ ======== ========================================== ===========================
-117 MHz base           0x1C1C0100   8.547 ns ``signoff/bazarduzu_icic.toml``            ``build/pnr/handoff``
-117 MHz weight         0x1C1C0101   8.547 ns ``signoff/bazarduzu_icic_metal.toml``      ``build/metal/pnr/handoff``
-117 MHz decision gate  0x1C1C0102   8.547 ns ``signoff/bazarduzu_icic_eco.toml``        ``build/eco/pnr/handoff``
-140 MHz base           0x1C1C0100   7.142 ns ``signoff/bazarduzu_icic_140.toml``        ``build/grade/pnr/handoff``
-140 MHz weight         0x1C1C0101   7.142 ns ``signoff/bazarduzu_icic_140_metal.toml``  ``build/grade_metal/pnr/handoff``
-140 MHz decision gate  0x1C1C0102   7.142 ns ``signoff/bazarduzu_icic_140_eco.toml``    ``build/grade_eco/pnr/handoff``
-======= ============== ============ ======== ========================================== ===========================
+========== ============== ============ ======== ======================= ========================================== ==============================
+database   revision       ID           clock    die (um)                sign-off configuration                     views (``make handoff``)
+========== ============== ============ ======== ======================= ========================================== ==============================
+117 MHz    base           0x1C1C0100   8.547 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic.toml``            ``build/pnr/handoff``
+117 MHz    weight         0x1C1C0101   8.547 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_metal.toml``      ``build/metal/pnr/handoff``
+117 MHz    decision gate  0x1C1C0102   8.547 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_eco.toml``        ``build/eco/pnr/handoff``
+140 MHz    base           0x1C1C0100   7.142 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_140.toml``        ``build/grade/pnr/handoff``
+140 MHz    weight         0x1C1C0101   7.142 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_140_metal.toml``  ``build/grade_metal/pnr/handoff``
+140 MHz    decision gate  0x1C1C0102   7.142 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_140_eco.toml``    ``build/grade_eco/pnr/handoff``
+compact    derivative     0x1C1C0102   8.547 ns 1,767.84 x 2,479.68     ``signoff/bazarduzu_icic_compact.toml``    ``build/compact/pnr/handoff``
+========== ============== ============ ======== ======================= ========================================== ==============================
 
 The ID names the function, not the grade: both grades of a revision
 answer the same ID and do the same thing on every cycle. The grade is told
@@ -84,38 +88,106 @@ for its decision-gate revision within 52 +- 1%. Its weight and
 decision-gate revisions are made from the 117 MHz ones' patches, so each
 revision gives the same output on every cycle in either grade.
 
+Compact derivative
+------------------
+
+The compact derivative answers ID 0x1C1C0102 and does on every cycle what
+the 117 MHz decision-gate revision does, with DECISION_GATE read-write from
+reset, and it shares the module name ``bazarduzu_icic`` with both
+decision-gate revisions. Its die is 1,767.84 x 2,479.68 um
+(4,383,677 um2), 12.4% smaller than the other six's, so it cannot take
+their place, and their views cannot stand in for its own. Its view files
+are named ``bazarduzu_icic_compact`` (``bazarduzu_icic_compact.lef``,
+``bazarduzu_icic_compact_slow.lib`` and so on), and the Liberty libraries
+inside them ``bazarduzu_icic_compact_slow`` and
+``bazarduzu_icic_compact_fast``; the LEF macro and the netlist's module
+stay ``bazarduzu_icic``. It may be clocked at up to 117 MHz.
+
+Its pins have the base's names, directions, layers and edges, and lie on
+each edge in the base's order (own check ``own_abstract`` against the
+base's abstract). Each group keeps its share of its region, so the pins of
+the channels keep their distance from the die's bottom or top edge and
+those of the central band move closer together:
+
+============================= ====== ====================== ======================
+pins                          edge   y in the six (um)      y in the compact (um)
+============================= ====== ====================== ======================
+``in_data[51:0]``             west   2,351.16 to 2,433.90   2,181.06 to 2,263.80
+``in_data[103:52]``           west   2,265.06 to 2,318.40   2,094.96 to 2,148.30
+common inputs                 west   894.18 to 2,011.38     859.74 to 1,845.90
+``core_clk``                  west   1,334.76               1,248.66
+``in_data[155:104]``          west   336.42 to 378.00       336.42 to 378.00
+``in_data[207:156]``          west   213.78 to 298.62       213.78 to 298.62
+``ahb_*``, ``fabric_clk``     east   1,576.26 to 2,049.18   1,491.00 to 1,879.08
+``out_*``                     east   1,296.12 to 1,362.48   1,210.86 to 1,277.64
+``test_mode``, ``scan_*``     east   600.60 to 1,073.52     600.60 to 988.26
+============================= ====== ====================== ======================
+
+The common inputs are ``in_valid``, ``in_ready``, ``core_rst_n`` and
+``in_data[213:208]``. The exact place of every pin is in the derivative's
+abstract.
+
 Views
 -----
 
 ``make handoff`` writes the views of each database into the folder that
 the databases table names. The 140 MHz databases' functional SDC is
-``bazarduzu_icic_140.sdc``, and each revision's views come from its patched
-copy, so the decision-gate revisions hand off constraints that hold the
-gate's configuration registers. Each 140 MHz abstract matches the
-117 MHz base's in size, pins and supply pins (own check ``own_abstract``),
-and every revision keeps its start's pins and outline (the sign-off's
-frozen check).
+``bazarduzu_icic_140.sdc``, and each revision's and the derivative's views
+come from their patched copies, so the decision-gate revisions and the
+derivative hand off constraints that hold the gate's configuration
+registers. Each 140 MHz abstract matches the 117 MHz base's in size, pins
+and supply pins, the derivative's matches its own outline and the base's
+pin order (own check ``own_abstract``), and every revision keeps its
+start's pins and outline (the sign-off's frozen check).
 
 ===================================== ============================================
-file                                  contents
+file (the derivative's in brackets)   contents
 ===================================== ============================================
 ``bazarduzu_icic.gds``                layout with the kit's cell and SRAM views
+(``bazarduzu_icic_compact.gds``)
 ``bazarduzu_icic.lef``                abstract, every used layer blocked over the
                                       die, pins on their edges
-``bazarduzu_icic_slow.lib``           timing view at 1.08 V, 125 C
-``bazarduzu_icic_fast.lib``           timing view at 1.32 V, -40 C
-``bazarduzu_icic_slow.spef``,         parasitics; the kit's extraction rules are
-``bazarduzu_icic_fast.spef``          nominal, so both files hold the same values
+``bazarduzu_icic_slow.lib``           timing view at 1.08 V, 125 C, timed from
+                                      the slow SPEF
+``bazarduzu_icic_fast.lib``           timing view at 1.32 V, -40 C, timed from
+                                      the fast SPEF
+``bazarduzu_icic_slow.spef``          parasitics with the wire capacitance
+                                      scaled by 1.12
+``bazarduzu_icic_fast.spef``          parasitics with the wire capacitance
+                                      scaled by 0.88
 ``bazarduzu_icic.v``                  netlist without fill cells
 ``bazarduzu_icic.sdc``,               constraints of the functional and scan
 ``bazarduzu_icic_shift.sdc``          shift modes
 ===================================== ============================================
+
+The sign-off times the slow corner with the wire capacitance of the kit's
+nominal extraction scaled by 1.12 and the fast corner with it scaled by
+0.88, resistance unchanged. Each SPEF carries its corner's scale as its
+``C_UNIT``, over one extraction with the technology LEF's cut resistances,
+and each timing view is timed from that SPEF, so both agree with the
+sign-off. The own check ``own_port_arc`` compares the ``out_valid``
+clock-to-output arc of each slow view at its smallest load with the
+sign-off's slow timing of the same arc and allows 0.05 ns; the seven
+views are within 0.024 ns.
 
 Each timing view is written in a session with its corner alone, so that the
 fast view carries the fast clock-to-output, and from a copy of the SDC
 without its driving cells, which the chip gives itself. The views leave
 out the block's path exceptions with -through or -to, so they are tighter
 than the block.
+
+Release 1.4 re-issues the SPEF and Liberty views of the six 1.3 databases;
+their DEFs, netlists, GDS, abstracts and SDCs are unchanged. The 1.3
+timing views were timed without any wire: the extraction was written to
+the SPEF but never read back into the timer. Their arcs therefore lack the
+wire delay inside the block, and the 1.3 SPEFs held the nominal
+capacitance at both corners with a tenth of the vias' resistance. At the
+slow corner and the smallest load, ``out_valid`` follows the clock by
+3.058 ns in the 1.4 view of the 117 MHz base against 1.705 ns in the 1.3
+view, and by 2.469 ns against 1.534 ns in the 140 MHz base's (record
+"Corner parasitics in the hand-off views"). A chip that timed a 1.3
+database with its views must time it again with the 1.4 views, since its
+setup margins at the block's outputs were optimistic by about that much.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -233,6 +305,16 @@ The decision-gate revision's new registers are sinks on existing leaves,
 which moves the means by a few picoseconds; their memory clock leads stay
 at 0.62 to 0.91 ns.
 
+The compact derivative has a tree of its own. Its mean insertion delays,
+from ``signoff_compact`` and its own clock check, are 1.774 ns for
+``core_clk`` and 0.560 ns for ``fabric_clk`` at the slow corner, 1.142 and
+0.353 ns at the typical corner, and 0.779 and 0.240 ns at the fast corner,
+0.064 ns later than the 117 MHz base's ``core_clk`` at the slow corner.
+Its ``core_clk`` spreads over 0.339 ns of its registers there, and its
+SRAM clocks lead their input registers by 0.82 to 0.96 ns. Its branch 3
+root clock gate hangs on the clock port's own net, as on the 140 MHz
+grade.
+
 ``core_rst_n`` may be asserted at any time and is released through the
 block's own synchronizer, which drives a buffer tree of 5 levels to the
 core's registers. ``ahb_hresetn`` must be released synchronously to
@@ -282,31 +364,40 @@ drop to the hundredth of a percent (``signoff_grade_metal``: 0.2445% and
 0.2017%; ``signoff_grade_eco``: 0.2445% and 0.2015%), so the same shares
 are left to the chip.
 
+The compact derivative's TopMetal1 straps keep the same width, pitch and
+offset from its own left edge, 23 of VDD and 24 of VSS over its narrower
+die. With the chip's TopMetal2 straps placed in the same way from its own
+bottom edge, its feed points are its own
+(``signoff/power_sources_compact.toml``, written by the same script from
+its final DEF): 752 crossings in all. Its drop is 0.12% (1.42 mV) on VDD
+and 0.11% (1.34 mV) on VSS (``signoff_compact``), which leaves 2.88% and
+2.89% of the 3% budget to the chip's grid.
+
 A chip grid with fewer straps, or one that feeds the block elsewhere, must
 recompute the block's share.
 
 Metal fill
 ----------
 
-None of the six databases carries metal fill. Its GDS holds the cells'
+None of the seven databases carries metal fill. Its GDS holds the cells'
 own shapes, the routing and the supply grid, and the filler cells in the
 rows hold only their supply rails. The sign-off's DRC does not check
 density and says so in a note. The kit's density deck, run once alone on
-the final GDS of the base and of the grade (``run_drc.py
---density_only``), gives these densities over the whole die:
+the final GDS of the base, of the grade and of the compact derivative
+(``run_drc.py --density_only``), gives these densities over the whole die:
 
-============ ========= ========= ============
-layer        base      grade     kit's range
-============ ========= ========= ============
-Activ        32.34%    32.36%    35 to 55%
-GatPoly      24.80%    24.74%    at least 15%
-Metal1       25.59%    25.65%    35 to 60%
-Metal2       15.30%    15.35%    35 to 60%
-Metal3       18.87%    19.03%    35 to 60%
-Metal4       18.56%    18.52%    35 to 60%
-Metal5       12.89%    12.81%    35 to 60%
-TopMetal1    5.79%     5.79%     25 to 70%
-============ ========= ========= ============
+============ ========= ========= ========== ============
+layer        base      grade     compact    kit's range
+============ ========= ========= ========== ============
+Activ        32.34%    32.36%    32.88%     35 to 55%
+GatPoly      24.80%    24.74%    23.21%     at least 15%
+Metal1       25.59%    25.65%    27.60%     35 to 60%
+Metal2       15.30%    15.35%    17.49%     35 to 60%
+Metal3       18.87%    19.03%    21.65%     35 to 60%
+Metal4       18.56%    18.52%    21.04%     35 to 60%
+Metal5       12.89%    12.81%    13.69%     35 to 60%
+TopMetal1    5.79%     5.79%     5.81%      25 to 70%
+============ ========= ========= ========== ============
 
 Every layer but GatPoly lies below the kit's minimum, and the deck also
 flags the fill windows of Activ and Metal1 to Metal5 (AFil.g, M1Fil.h to
@@ -317,8 +408,8 @@ shapes by the kit's rules. The abstract blocks every used layer over the
 whole die, so the chip's router keeps out, but its fill step must not
 honour those blockages. No SPEF of the block holds the fill's capacitance,
 so the chip's timing must be run again with the fill extracted, against the
-block's setup slack of +0.892 ns (117 MHz databases) and +0.223 ns (140 MHz
-databases).
+block's setup slack of +0.892 ns (117 MHz databases), +0.223 ns (140 MHz
+databases) and +1.151 ns (compact derivative).
 
 Test
 ----
@@ -327,18 +418,18 @@ Scan has 8 chains. A chain's input is ``scan_in[i]`` and its output
 ``scan_out[i]``. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 ``fabric_clk``.
 
-========= ========= ========= ========= ========= ========= =========
-chain     117 MHz   117 MHz   117 MHz   140 MHz   140 MHz   140 MHz
+========= ========= ========= ========= ========= ========= ========= =========
+chain     117 MHz   117 MHz   117 MHz   140 MHz   140 MHz   140 MHz   compact
           base      weight    gate      base      weight    gate
-========= ========= ========= ========= ========= ========= =========
-0 to 3    1,177     1,177     1,180     1,177     1,177     1,180
-          each      each      each      each      each      each
-4         1,177     1,178     1,180     1,177     1,177     1,180
-5         1,177     1,177     1,180     1,177     1,178     1,180
-6         1,172     1,172     1,179     1,172     1,172     1,179
-7         128       128       137       128       128       137
-all       8,362     8,363     8,396     8,362     8,363     8,396
-========= ========= ========= ========= ========= ========= =========
+========= ========= ========= ========= ========= ========= ========= =========
+0 to 3    1,177     1,177     1,180     1,177     1,177     1,180     1,180
+          each      each      each      each      each      each      each
+4         1,177     1,178     1,180     1,177     1,177     1,180     1,180
+5         1,177     1,177     1,180     1,177     1,178     1,180     1,180
+6         1,172     1,172     1,179     1,172     1,172     1,179     1,179
+7         128       128       137       128       128       137       137
+all       8,362     8,363     8,396     8,362     8,363     8,396     8,396
+========= ========= ========= ========= ========= ========= ========= =========
 
 The 117 MHz weight revision's new flop, ``u_output_unit.divisor[11][7]``,
 is in chain 4 between ``u_output_unit.shift_q[11][5]`` and
@@ -346,9 +437,11 @@ is in chain 4 between ``u_output_unit.shift_q[11][5]`` and
 ``u_output_unit.partial_q[8][9]`` and ``u_output_unit.divisor[9][16]``.
 The decision-gate revisions' 33 flops join every chain; three scan links
 of each (686, 886 and 1,054 um at 117 MHz; 521, 837 and 1,056 um at
-140 MHz) balance the core chains. The unused spare flops (106 in the
-117 MHz base, 105 in the 140 MHz one, one fewer in each weight revision)
-are on no chain. Each database's chains were shifted in simulation on its
+140 MHz) balance the core chains. The compact derivative's chains are
+stitched by location from its own placement, with the gate's registers
+among them. The unused spare flops (106 in the 117 MHz base, 105 in the
+140 MHz one, one fewer in each weight revision, 87 in the compact
+derivative) are on no chain. Each database's chains were shifted in simulation on its
 final netlist (own check ``own_scan``).
 
 In shift mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses
@@ -361,26 +454,31 @@ Power
 The sign-off measures on the testbench's workload, at the typical corner.
 The standard-cell figures come from the project's own check on zero-delay
 activity of the final netlist, from the testbench's idle and sustained
-runs; the decision-gate revisions run with the gate enabled (THRESHOLD
-32), and the 140 MHz databases' bench runs at 7.142 ns.
+runs; the decision-gate revisions and the compact derivative run with the
+gate enabled (THRESHOLD 32), and the 140 MHz databases' bench runs at
+7.142 ns.
 
-=============================== ========== ========== ========== ========== ========== ==========
-figure                          117 MHz    117 MHz    117 MHz    140 MHz    140 MHz    140 MHz
+=============================== ========== ========== ========== ========== ========== ========== ==========
+figure                          117 MHz    117 MHz    117 MHz    140 MHz    140 MHz    140 MHz    compact
                                 base       weight     gate       base       weight     gate
-=============================== ========== ========== ========== ========== ========== ==========
-total, SRAMs included           117.7 mW   117.8 mW   117.9 mW   140.8 mW   140.9 mW   141.1 mW
-SRAMs (kit's typical view)      33.6 mW    33.6 mW    33.6 mW    40.1 mW    40.1 mW    40.1 mW
-standard cells at full load     85.82 mW   85.84 mW   85.74 mW   103.03 mW  103.06 mW  102.94 mW
-standard cells while idle       2.88 mW    2.88 mW    3.04 mW    3.46 mW    3.46 mW    3.65 mW
-idle share (limit 15%)          3.4%       3.4%       3.6%       3.4%       3.4%       3.5%
-=============================== ========== ========== ========== ========== ========== ==========
+=============================== ========== ========== ========== ========== ========== ========== ==========
+total, SRAMs included           117.7 mW   117.8 mW   117.9 mW   140.8 mW   140.9 mW   141.1 mW   117.4 mW
+SRAMs (kit's typical view)      33.6 mW    33.6 mW    33.6 mW    40.1 mW    40.1 mW    40.1 mW    33.6 mW
+standard cells at full load     85.82 mW   85.84 mW   85.74 mW   103.03 mW  103.06 mW  102.94 mW  85.21 mW
+standard cells while idle       2.88 mW    2.88 mW    3.04 mW    3.46 mW    3.46 mW    3.65 mW    3.12 mW
+idle share (limit 15%)          3.4%       3.4%       3.6%       3.4%       3.4%       3.5%       3.7%
+=============================== ========== ========== ========== ========== ========== ========== ==========
 
 Every figure is an estimate, since it rests on the typical corner alone
 and the SRAM figure on the kit's typical view. The runs that gave them are
 ``signoff_base_1p1``, ``signoff_metal_1p1`` and ``signoff_eco_1p1``,
-``signoff_grade_140``, ``signoff_grade_metal`` and ``signoff_grade_eco``,
-and the own checks (``make own_base``, ``own_metal``, ``own_eco``,
-``own_grade``, ``own_grade_metal``, ``own_grade_eco``) on their
-parasitics. The 140 MHz databases' standard cells take 20% more than the
+``signoff_grade_140``, ``signoff_grade_metal``, ``signoff_grade_eco`` and
+``signoff_compact``, and the own checks (``make own_base``, ``own_metal``,
+``own_eco``, ``own_grade``, ``own_grade_metal``, ``own_grade_eco``,
+``own_compact``) on their parasitics. The 140 MHz databases' standard cells take 20% more than the
 117 MHz ones' at full load, in step with the clock, and their idle share
 stays at the 117 MHz ones'.
+
+The compact derivative takes 0.5 mW less than the 117 MHz decision-gate
+revision at full load, with 2% less wire, and its idle share is 0.1 points
+higher.

@@ -218,7 +218,7 @@ figure                            decision-gate revision compact derivative
 ================================= ====================== ======================
 die                               5,006,176 um2          4,383,677 um2 (-12.4%)
 utilization (own check)           52.44%                 59.92%
-wire length                       4.39 m               4.30 m (-2.0%)
+wire length                       4.39 m                 4.30 m (-2.0%)
 setup slack, slow corner          +0.892 ns              +1.151 ns
 hold slack                        +0.125 ns              +0.119 ns
 decision loop slack               +1.051 ns              +1.209 ns

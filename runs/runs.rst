@@ -408,6 +408,46 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (30, 31, 31, 30, 31, 31)
+   * - views_1p4, port_arc_1p4
+     - 09440ab and the patches
+     - e749bdc
+     - hand-off views of the six, port-arc check
+     -  
+     -  
+     -  
+     -  
+     -  
+     - slow views within 0.024 ns of the sign-off's out_valid arc
+   * - compact_a1
+     - 09440ab and both patches
+     - f9e05f2, 9.1%, no spares in the sum
+     - detailed route
+     - +0.86
+     - 0.00
+     - +0.12
+     - 0 (2,572 edges over the derated capacity)
+     - 0
+     - 2,596,128 (60.44% of 4,295,727 um2 core)
+   * - compact_a2, signoff_compact_a2
+     - 09440ab and both patches
+     - f9e05f2
+     - whole sign-off
+     - +1.067
+     - 0.00
+     - +0.131
+     - 0 (2,061 edges over the derated capacity)
+     - 0
+     - SIGNOFF PASS (29); own clock check fails, branch 3 leads 0.51 and 0.55 ns
+   * - compact_a3, signoff_compact
+     - 09440ab and both patches
+     - 4da4f9c
+     - whole sign-off
+     - +1.151
+     - 0.00
+     - +0.119
+     - 0 (1,858 edges over the derated capacity)
+     - 0
+     - SIGNOFF PASS (29); own checks pass; 2,596,585 (59.92%)
 
 Records:
 
@@ -427,3 +467,6 @@ Records:
 * Release run of 1.2
 * Weight and decision-gate revisions of the 140 MHz grade
 * Release run of 1.3
+* Corner parasitics in the hand-off views
+* Abstract comparison for an own outline
+* Compact derivative at 60% utilization
