@@ -479,7 +479,7 @@ sum over 0.60                    4,327,364
 
 At 1.4 tall to 1 wide, rounded up to whole sites and rows, this gives a
 core of 1,758.24 x 2,464.56 um (4.333 mm2) and, with the base's margins, a
-die of 1,767.84 x 2,479.68 um (4,383,636 um2), 12.4% below the base's
+die of 1,767.84 x 2,479.68 um (4,383,677 um2), 12.4% below the base's
 5,006,176 um2. The die must not exceed 4,450,000 um2. The utilization of
 the final layout, measured as for the base, must be 60% within one point.
 At 1.4 to 1 the width reaches two banks and the 140 um gap at about 63%.
@@ -519,8 +519,11 @@ grid, so its IR feed points are its own.
 
 The derivative's flow differs from the base's in these settings, which the
 base reads none of: the patched copy's two constraint files, the
-utilization, allowance and spare area above, the pin order, and the names
-of its hand-off views (``bazarduzu_icic_compact``). Synthesis, placement,
+utilization, allowance and spare area above, the pin order, the names of
+its hand-off views (``bazarduzu_icic_compact``), and a root clock gate that
+finds no tree net with room above it moving onto the clock port's net, as
+on the 140 MHz grade, so that its memories can still be clocked 0.8 ns
+ahead. On this outline the branch 3 gate needs it. Synthesis, placement,
 the clock and reset trees, the spare grid at a pitch of at most 200 um,
 scan, routing and the margins of repair are the base's.
 

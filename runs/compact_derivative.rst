@@ -131,6 +131,34 @@ sign-off's complete equiv of the final netlist with the synthesized one,
 and ``make compact`` proves the synthesized netlist equal to the patched
 RTL.
 
+Excerpt of the run's summary (timestamps and the log folder left out):
+
+.. code-block:: none
+
+   PASS  lock         3 of 3 items passed
+   PASS  size         2 of 2 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS bazarduzu_icic_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The two goals are the symbol time (17,316 of at most 17,500 cycles) and
+the die area (4,383,677 of at most 4,450,000 um2). The drop items read
+``0.1185 % (at most 3), 1.42 mV`` on VDD and ``0.11142 % (at most 3),
+1.34 mV`` on VSS, and the size item ``49455 cells (at most 96000), buffers
+and ties aside; 64000 planned``.
+
 ``scripts/worst_paths.tcl`` reported the slowest setup path of each group
 at the slow corner and the smallest hold at the fast corner, on the final
 layout and the run's parasitics. Launch and capture are the clock's arrival
