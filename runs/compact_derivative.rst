@@ -237,6 +237,41 @@ The mean clock arrival at the registers is 1.774 ns for ``core_clk`` and
 1.142 and 0.353 ns at the typical corner, and 0.779 and 0.240 ns at the
 fast corner.
 
+Checks of the build
+-------------------
+
+``make compact`` compares the committed feed points with those that
+``scripts/power_sources.py`` writes from the final DEF. With one VDD point
+moved by 1 um in a copy of the file it stopped with ``feed points ...
+differ from those of the final DEF``, and it passed again on the committed
+file. The floorplan check fails the derivative's placed DEF without its
+settings (``utilization 58.9% is not within 5 points of 52%``) and the
+base's placed DEF with them (``utilization 51.6% is not within 1 points of
+60%`` at a tolerance of one point), and passes the derivative's with them.
+
+The final DEF and netlist that ``signoff_compact`` judged, which the
+workspace's build of commit f1891cf keeps after a full ``make``:
+
+=============== ================================================================
+file            SHA-256
+=============== ================================================================
+``5_final.def`` ba67031466af854b77da62da7b152189c16f16dabf82e3f201318a546d862338
+``5_final.v``   c9d8a73b2d016270a6ffc80240ee945cbfa5c210c869cf9eb4d2e8c29f283f09
+=============== ================================================================
+
+The same build rebuilt the twelve DEFs and netlists of the six released
+databases byte for byte as ``release_run_1p3`` records them.
+
+Release bars
+------------
+
+``signoff run --release`` ran in the workspace on the seven configurations
+one after the other (``rel1p4_*``, commit 27c678d's configurations and
+databases, 7 cores, 15:19 to 16:59 UTC): SIGNOFF PASS on each, with 30
+checks for the compact derivative, the 117 MHz base and the 140 MHz base
+and 31 for each revision; the lock and record checks passed in every
+run.
+
 Against the 117 MHz decision-gate revision
 ------------------------------------------
 

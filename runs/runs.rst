@@ -448,6 +448,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0 (1,858 edges over the derated capacity)
      - 0
      - SIGNOFF PASS (29); own checks pass; 2,596,585 (59.92%)
+   * - rel1p4_compact, rel1p4_base, rel1p4_metal, rel1p4_eco, rel1p4_grade, rel1p4_grade_metal, rel1p4_grade_eco
+     - 09440ab and the patches
+     - 27c678d
+     - signoff run --release
+     -  
+     -  
+     -  
+     -  
+     - 0
+     - SIGNOFF PASS (30, 30, 31, 31, 30, 31, 31)
 
 Records:
 
