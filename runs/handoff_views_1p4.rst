@@ -157,14 +157,37 @@ The negative run, ``port_arc_nominal``:
    port arc: difference -0.0826 ns, tolerance 0.050 ns: FAIL
    make[1]: *** [Makefile:181: own_port_arc] Error 1
 
+Compact derivative and fast views
+---------------------------------
+
+The compact derivative's views were written later with the same script
+(``make compact-handoff``), and ``make own_compact`` on the parasitics of
+``signoff_compact`` read its slow arc as 3.0987 ns against the sign-off's
+3.0784 ns, +0.0203 ns.
+
+``port_arc_fast_1p4`` ran ``scripts/port_arc.py`` on the fast view of each
+of the seven databases, with the fast libraries and each sign-off's fast
+SPEF (late arc, no load outside the block, in ns):
+
+======================= ========= ========== ===========
+database                1.4 view  sign-off   difference
+======================= ========= ========== ===========
+117 MHz base            1.2206    1.2140     +0.0066
+117 MHz weight          1.2206    1.2140     +0.0066
+117 MHz decision gate   1.2283    1.2216     +0.0067
+140 MHz base            1.0588    1.0578     +0.0010
+140 MHz weight          1.0588    1.0578     +0.0010
+140 MHz decision gate   1.0595    1.0587     +0.0008
+compact derivative      1.2537    1.2469     +0.0068
+======================= ========= ========== ===========
+
 Not run
 -------
 
-The whole own-check lists (``own_base`` and the others) and the sign-off
-were not run; only ``own_port_arc`` was, once for each database. The fast
-views were compared with the sign-off only on the 140 MHz decision gate.
-The compact derivative's views were not written, and ``own_compact`` does
-not list the port-arc check. The hand-off's guard on the timer's
-parasitics was seen to stop a session once (``handoff_guard``: "the net of
+The whole own-check lists (``own_base`` and the others) and the sign-offs
+of the six 1.3 databases were not run again for this change; only
+``own_port_arc`` was, once for each database. The fast comparison is not
+part of any make target. The hand-off's guard on the timer's parasitics
+was seen to stop a session once (``handoff_guard``: "the net of
 ahb_haddr[10] drives 1 pins and has no parasitics"), and no view was
 written.
