@@ -458,6 +458,16 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (30, 30, 31, 31, 30, 31, 31)
+   * - release_run_1p4
+     - 09440ab and the patches
+     - b8d2829
+     - make THREADS=8 signoff, clean clone
+     -  
+     -  
+     - +0.112 ns
+     - 0
+     - 0
+     - SIGNOFF PASS on all seven (29, 30, 30, 29, 30, 30, 29); own checks pass
 
 Records:
 
@@ -480,3 +490,4 @@ Records:
 * Corner parasitics in the hand-off views
 * Abstract comparison for an own outline
 * Compact derivative at 60% utilization
+* Release run of 1.4
