@@ -1,6 +1,191 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit that adds these notes. It differs from commit
+b8d2829, on which the release run was made, only in documents and run
+records. It adds the compact derivative, with its hand-off views, to the
+six databases of release 1.3, and re-issues the SPEF and Liberty views of
+those six. The six 1.3 databases are unchanged: make still builds them to
+the same DEFs and netlists, whose SHA-256 ``release_run_1p4`` compared
+with ``release_run_1p3``'s.
+
+======================== ============ ============================================
+database                 state        whole sign-off
+======================== ============ ============================================
+117 MHz base             signed off   SIGNOFF PASS, 29 checks (``release_run_1p4``);
+                                      ``--release`` PASS (30)
+117 MHz weight           signed off   SIGNOFF PASS, 30 checks (``release_run_1p4``);
+                                      ``--release`` PASS (31)
+117 MHz decision gate    signed off   SIGNOFF PASS, 30 checks (``release_run_1p4``);
+                                      ``--release`` PASS (31)
+140 MHz base             signed off   SIGNOFF PASS, 29 checks (``release_run_1p4``);
+                                      ``--release`` PASS (30)
+140 MHz weight           signed off   SIGNOFF PASS, 30 checks (``release_run_1p4``);
+                                      ``--release`` PASS (31)
+140 MHz decision gate    signed off   SIGNOFF PASS, 30 checks (``release_run_1p4``);
+                                      ``--release`` PASS (31)
+compact derivative       signed off   SIGNOFF PASS, 29 checks (``release_run_1p4``);
+                                      ``--release`` PASS (30)
+======================== ============ ============================================
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* Compact derivative (ID 0x1C1C0102). The frozen RTL with the weight and
+  decision-gate patches, synthesized at 117 MHz and laid out as a new
+  database on an outline of its own: die 1,767.84 x 2,479.68 um
+  (4,383,677 um2, 12.4% below the base's 5,006,176 um2), 59.92%
+  utilization against the base's 52.37%. Its RTL is the frozen RTL
+  with the two patches that the 117 MHz decision-gate revision carries,
+  so its function and ID are that revision's, with no ECO stacked on it.
+  Ports, pin edges, order and layers, memories, spares (87 clusters), scan
+  (8 chains, 8,396 flops) and the 117 MHz targets are the base's. The
+  outline sums the patched netlist's cells, scan growth, 9.6% for the
+  trees and repair and 16,348 um2 of spares over 0.60; the bands, gap
+  (189.28 um), channels (200 um) and central band (1,299.20 um) are
+  derived from it by the floorplan script. Its branch 3 root clock gate
+  moves onto the clock port's net, as on the 140 MHz grade.
+* Hand-off views of all seven databases. Each corner's SPEF carries the
+  capacitance as the sign-off scales it (1.12 slow, 0.88 fast) with the
+  LEF's via resistances, and each Liberty view is timed from that SPEF.
+  The 1.3 views had been timed without any wire, since the extraction was
+  never read back into the timer; ``out_valid`` at the slow corner reads
+  3.058 ns in the 117 MHz base's 1.4 view against 1.705 ns in 1.3. A chip
+  that took the 1.3 views must time the block again. The own check
+  ``own_port_arc`` holds each slow view's ``out_valid`` arc within 0.05 ns
+  of the sign-off's timing (all seven within 0.024 ns).
+* Own checks. ``make own_compact``; the abstract comparison holds a
+  derivative to its own outline and to the base's pin names, edges, order
+  and layers; ``own_port_arc`` joins every database's list. CI adds the
+  derivative's bench, placement checks, placed-netlist equivalence, early
+  sign-off and floorplan check.
+* README. The size row states what the sign-off applies: logic cells,
+  buffers and ties aside, at most 1.5 times the lock's 64,000.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure below is from ``release_run_1p4``, which rebuilt the seven
+databases from a clean checkout of b8d2829; the view row is from its
+``own_port_arc`` in each database's own checks.
+
+======================================== ============== ============== ============== ==============
+figure, 117 MHz                          base           weight         decision gate  compact
+======================================== ============== ============== ============== ==============
+ID                                       0x1C1C0100     0x1C1C0101     0x1C1C0102     0x1C1C0102
+die                                      5,006,176 um2  5,006,176 um2  5,006,176 um2  4,383,677 um2
+utilization                              52.37%         52.37%         52.44%         59.92%
+setup slack, slow corner                 +0.892 ns      +0.892 ns      +0.892 ns      +1.151 ns
+hold slack                               +0.125 ns      +0.125 ns      +0.125 ns      +0.119 ns
+decision loop slack, slow corner         +1.053 ns      +1.053 ns      +1.051 ns      +1.209 ns
+symbol time                              17,316 cycles  17,316 cycles  17,316 cycles  17,316 cycles
+static drop VDD / VSS                    0.20% / 0.16%  0.21% / 0.16%  0.21% / 0.16%  0.12% / 0.11%
+power on the workload (estimate)         117.7 mW       117.8 mW       117.9 mW       117.4 mW
+idle share of cell power (estimate)      3.4%           3.4%           3.6%           3.7%
+memory clock lead, slow corner           0.75 to 0.94   0.75 to 0.94   0.75 to 0.95   0.82 to 0.96
+                                         ns             ns             ns             ns
+memory read margin, slow corner          +1.807 ns      +1.807 ns      +1.807 ns      +1.841 ns
+slow view's ``out_valid`` arc against    +0.0234 ns     +0.0234 ns     +0.0236 ns     +0.0203 ns
+the sign-off's
+======================================== ============== ============== ============== ==============
+
+======================================== ============== ============== ==============
+figure, 140 MHz                          base           weight         decision gate
+======================================== ============== ============== ==============
+ID                                       0x1C1C0100     0x1C1C0101     0x1C1C0102
+die                                      5,006,176 um2  5,006,176 um2  5,006,176 um2
+utilization                              52.61%         52.61%         52.68%
+setup slack, slow corner                 +0.223 ns      +0.223 ns      +0.223 ns
+hold slack                               +0.112 ns      +0.112 ns      +0.113 ns
+decision loop slack, slow corner         +0.479 ns      +0.479 ns      +0.477 ns
+symbol time                              17,316 cycles  17,316 cycles  17,316 cycles
+static drop VDD / VSS                    0.24% / 0.20%  0.24% / 0.20%  0.24% / 0.20%
+power on the workload (estimate)         140.8 mW       140.9 mW       141.1 mW
+idle share of cell power (estimate)      3.4%           3.4%           3.5%
+memory clock lead, slow corner           0.62 to 0.91   0.62 to 0.91   0.62 to 0.91
+                                         ns             ns             ns
+memory read margin, slow corner          +0.223 ns      +0.223 ns      +0.223 ns
+slow view's ``out_valid`` arc against    +0.0045 ns     +0.0045 ns     +0.0042 ns
+the sign-off's
+======================================== ============== ============== ==============
+
+The six databases of release 1.3 have the DEFs and netlists of
+``release_run_1p3``, and the compact derivative the ones that
+``signoff_compact`` judged, byte for byte.
+
+Open items
+~~~~~~~~~~
+
+None: the seven whole sign-offs of the release run pass, every own check
+passes, and ``signoff run --release`` passed on the seven configurations
+after the release run's sign-offs, in the workspace on the same files
+(30 checks for both bases and the derivative, 31 for each revision). The
+project keeps no pending list.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The block carries no metal fill and is below the kit's minimum density
+  on Activ and Metal1 to TopMetal1 (Metal5 12.9% and TopMetal1 5.8%
+  against 35% and 25%, from the kit's density deck run alone on the final
+  GDS of the 117 MHz base and the 140 MHz base; 13.7% and 5.8% in the
+  compact derivative), so the chip's fill must enter the outline; the
+  sign-off's DRC does not check density.
+* The 140 MHz grade's memory read margin is +0.223 ns in all three of its
+  databases, since one bank's clock leads its registers by 0.623 ns, near
+  the short end of 0.8 +- 0.2 ns; its tree aims the memory clocks at
+  0.7 ns because its routed leads came out 0.1 to 0.25 ns above the tree's
+  own estimate, and the tree taps whole buffer stages, so a lead moves in
+  steps of 0.1 to 0.2 ns.
+* One root clock gate of the 140 MHz grade (``u_gate_branch[3]``) hangs on
+  the clock port's own net, since the tree above it had no room left.
+* The 140 MHz grade's worst clock slew, 0.441 ns at a bank's clock pin at
+  the slow corner, is judged only against the kit's Liberty limit; the
+  constraints set no clock slew limit.
+* Spare clusters lie about 190 um apart, so the 117 MHz weight revision's
+  flop is 110 um and its saturation multiplexer 140 um from their logic
+  (66 um and 158 um at 140 MHz), and the 117 MHz flop's reset leaf is at
+  the fanout limit of 8.
+* A weight rewire that does not route stops the layout stage: taking
+  another cluster or rebuilding a cone from spare gates beside a reachable
+  pin is not written, since both grades routed at the first attempt.
+* ``own_spares`` asks an always-on tree's leaves to reach a spare flop
+  only within 230 um of always-on registers; the reset tree's limits are
+  reported by the layout flow and not by a check of their own.
+* The decision-gate revisions keep three scan links that balance the
+  chains (686, 886 and 1,054 um at 117 MHz; 521, 837 and 1,056 um at
+  140 MHz), and the threshold's third copy sits on clock leaves 510 to
+  688 um (553 to 656 um) from its logic; they use no spare cell.
+* Two clock-gate mutants survive in every database (a gate held open
+  changes only power, and the testbench may not look inside the block).
+* The channels between bank rows are 200 um, not the 70 um of the first
+  plan, since global routing failed at 100 um.
+* The IR figures assume chip TopMetal2 straps every 150 um from each
+  die's bottom edge, as the integration notes state.
+* The router's extraction, from which the hand-off views are written,
+  holds about 8% more wire capacitance than the sign-off's on the median
+  net (2.7% in total), so the views are slightly pessimistic (the slow
+  ``out_valid`` arcs lie 0.004 to 0.024 ns above the sign-off's), and the
+  timing views leave out path exceptions with -through or -to, so they
+  are tighter than the block; only the slow view's comparison is a make
+  target, and the fast views were compared once (``port_arc_fast_1p4``,
+  within 0.007 ns).
+* The compact derivative's global route exceeds the router's derated
+  capacity on 1,858 edges, against 1,341 in the base, at the mouths of the
+  channels into the gap between the banks; every edge has free tracks and
+  detailed routing is clean, but a later ECO there has less room.
+* The compact derivative's branch 3 root clock gate hangs on the clock
+  port's own net, as on the 140 MHz grade, because the tree above it had
+  no room left.
+* The synthesized bases have 51,240 (117 MHz) and 51,598 (140 MHz) cells,
+  1.6 times the statement of work's estimate of 32,000; the
+  specification's cell plan gives the reasons by unit.
+* The combiner and the slicer each hold a copy of the same block of RTL,
+  left as two copies since the RTL freeze.
+
 Release 1.3
 -----------
 

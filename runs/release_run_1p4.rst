@@ -162,3 +162,38 @@ each run: 4 of 28,112 (both bases), 5 of 28,115 (117 MHz weight), 4 of
 (compact derivative), the counts of the recorded sign-offs. The
 equivalence proofs of each netlist with its RTL and the sign-offs' equiv
 of each final netlist with its synthesis are complete.
+
+Release bars
+------------
+
+Once the release run's last whole sign-off had ended, ``signoff run
+--release`` ran on the seven configurations in the workspace
+(``rel1p4b_*``), one after the other on 7 cores, from 21:34:40, started at
+commit b8d2829; the commit of the run record above, which adds only
+records, came in while they ran. The workspace's final DEFs and netlists
+are the fourteen above. The first three overlapped the release run's own
+checks (to 22:03:43), not a sign-off.
+
+============================================================ ==============================================
+configuration and folder                                     ``signoff run --release``
+============================================================ ==============================================
+compact derivative (``rel1p4b_bazarduzu_icic_compact``)      SIGNOFF PASS, 30 passed, 815 s, to 21:48:15
+117 MHz base (``rel1p4b_bazarduzu_icic``)                    SIGNOFF PASS, 30 passed, 734 s, to 22:00:29
+117 MHz weight (``rel1p4b_bazarduzu_icic_metal``)            SIGNOFF PASS, 31 passed, 725 s, to 22:12:34
+117 MHz decision gate (``rel1p4b_bazarduzu_icic_eco``)       SIGNOFF PASS, 31 passed, 704 s, to 22:24:18
+140 MHz base (``rel1p4b_bazarduzu_icic_140``)                SIGNOFF PASS, 30 passed, 699 s, to 22:35:57
+140 MHz weight (``rel1p4b_bazarduzu_icic_140_metal``)        SIGNOFF PASS, 31 passed, 717 s, to 22:47:54
+140 MHz gate (``rel1p4b_bazarduzu_icic_140_eco``)            SIGNOFF PASS, 31 passed, 712 s, to 22:59:46
+============================================================ ==============================================
+
+Each count includes the lock check and the record check (24 of 24), which
+passed in the workspace. At a release of over 10,000 cells the command
+leaves out the kit's extra DRC rules and says so in a note; the whole
+sign-offs of the release run ran them and passed. Neither kind of run
+checked density or the inside of the kit's SRAMs, as each run's DRC notes
+say. The same seven bars had passed once before the release run, on the
+same files at commit 27c678d (``rel1p4_*``). No bar stays open.
+
+CI (``.ci/run``) passed 16 of 16 steps on a clean clone of commit
+397d3ed, which adds this record's first part, with an empty HOME and 4
+threads, in 573 seconds, beside the release bars.

@@ -468,6 +468,16 @@ not a result. Area is the design area of standard cells and macros.
      - 0
      - 0
      - SIGNOFF PASS on all seven (29, 30, 30, 29, 30, 30, 29); own checks pass
+   * - rel1p4b_* (seven configurations)
+     - 09440ab and the patches
+     - b8d2829
+     - signoff run --release
+     -  
+     -  
+     -  
+     -  
+     - 0
+     - SIGNOFF PASS (30, 31, 31, 30, 31, 31, 30), after the release run's sign-offs
 
 Records:
 
