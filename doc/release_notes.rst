@@ -4,9 +4,8 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is the commit that adds these notes. It differs from commit
-b8d2829, on which the release run was made, only in documents and run
-records. It adds the compact derivative, with its hand-off views, to the
+Release 1.4 is commit 03dc468. It differs from commit b8d2829, on which
+the release run was made, only in documents and run records. It adds the compact derivative, with its hand-off views, to the
 six databases of release 1.3, and re-issues the SPEF and Liberty views of
 those six. The six 1.3 databases are unchanged: make still builds them to
 the same DEFs and netlists, whose SHA-256 ``release_run_1p4`` compared
