@@ -5,7 +5,7 @@
 # FLOW_DERIVATIVE=compact, which reads flow/compact.tcl, into
 # build/compact/pnr.
 .PHONY: compact compact-source compact-synth compact-equivalence compact-place compact-cts compact-route \
-  compact-place-check compact-equivalence-place compact-power-sources compact-handoff
+  compact-place-check compact-equivalence-place compact-power-sources compact-handoff compact-fill
 
 COMPACT_DIR := build/compact
 COMPACT_SOURCE := $(COMPACT_DIR)/src
@@ -29,6 +29,7 @@ compact-place-check: $(COMPACT_PNR_DIR)/check_place.done
 compact-equivalence-place: $(COMPACT_DIR)/eq_place/eqcheck.pass
 compact-power-sources: $(COMPACT_DIR)/power_sources.pass
 compact-handoff: $(COMPACT_PNR_DIR)/handoff.done
+compact-fill: $(COMPACT_PNR_DIR)/fill_parasitics.done
 
 # patched copy, as the decision-gate revision's
 # Every case of the copy is written again by the patched generator and must
@@ -118,6 +119,9 @@ $(COMPACT_DIR)/power_sources.pass: $(COMPACT_PNR_DIR)/finish.done $(COMPACT_POWE
 	python3 scripts/power_sources.py $(COMPACT_PNR_DIR)/5_final.def > $(COMPACT_DIR)/power_sources.toml
 	diff -u $(COMPACT_POWER_SOURCES) $(COMPACT_DIR)/power_sources.toml || { echo "feed points $(COMPACT_POWER_SOURCES) differ from those of the final DEF"; exit 1; }
 	touch $@
+
+# fill and the parasitics with it
+$(eval $(call fill_stages,$(COMPACT_PNR),$(COMPACT_PNR_DIR),$(COMPACT_SHARED),FLOW_DERIVATIVE=compact PNR_DIR=$(COMPACT_PNR_DIR)))
 
 # hand-off views, one corner a session
 $(eval $(call content_stamp,$(COMPACT_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(COMPACT_SHARED) $(COMPACT_SDCS) $(COMPACT_PNR_DIR)/finish.done,$(COMPACT_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(COMPACT_PNR_DIR)/finish.done))

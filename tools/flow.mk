@@ -60,7 +60,7 @@ $(eval $(call equivalence,$(SYNTH_NETLIST),$(EQ_DIR)))
 # build/pnr; shared flow files count as inputs of every stage.
 PNR_DIR := build/pnr
 PNR_STAGES := floorplan place cts route finish
-PNR_SHARED = $(filter-out $(PNR_STAGES:%=flow/%.tcl) flow/grade_%.tcl flow/compact.tcl flow/handoff.tcl,$(wildcard flow/*))
+PNR_SHARED = $(filter-out $(PNR_STAGES:%=flow/%.tcl) flow/grade_%.tcl flow/compact.tcl flow/handoff.tcl flow/fill.tcl flow/fill_parasitics.tcl,$(wildcard flow/*))
 export PNR_DIR SYNTH_NETLIST THREADS
 
 pnr_input_floorplan := $(SYNTH_NETLIST) $(SDC)
@@ -90,6 +90,34 @@ $(PNR_DIR)/handoff.done: $(PNR_DIR)/handoff.sha256
 	  HANDOFF_CORNER=$$corner $(PNR) -log $(PNR_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(PNR_DIR)/handoff.sha256 $@
+
+# fill and the parasitics with it
+# The fill stage puts decap cells in place of plain fill where they keep
+# the rules and writes the GDS with fill. Its metal shapes then join a
+# grounded net for an extraction by OpenROAD, as the sign-off's, since the
+# router's own extraction differs from it. $(1) layout command, $(2)
+# layout folder, $(3) shared flow files, $(4) the layout's environment
+FILL_SCRIPTS := scripts/decap_sites.py scripts/merge_gds.py scripts/fill_layout.py
+FILL_PARASITICS_SCRIPTS := scripts/fill_shapes.py
+FILL_EXTRACT := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+define fill_stages
+$(call content_stamp,$(2)/fill.sha256,flow/fill.tcl $(3) $(FILL_SCRIPTS) $(2)/finish.done,$(1) flow/fill.tcl,$(2)/finish.done)
+
+$(2)/fill.done: $(2)/fill.sha256
+	rm -f $$@
+	$(1) -log $(2)/fill.log flow/fill.tcl
+	cp $(2)/fill.sha256 $$@
+
+$(call content_stamp,$(2)/fill_parasitics.sha256,flow/fill_parasitics.tcl $(3) $(FILL_PARASITICS_SCRIPTS) $(2)/fill.done,$(4) $(FILL_EXTRACT) flow/fill_parasitics.tcl,$(2)/fill.done)
+
+$(2)/fill_parasitics.done: $(2)/fill_parasitics.sha256
+	rm -f $$@
+	$(4) $(FILL_EXTRACT) flow/fill_parasitics.tcl > $(2)/fill_parasitics.log 2>&1 || { tail -20 $(2)/fill_parasitics.log; exit 1; }
+	@grep 'fill parasitics:' $(2)/fill_parasitics.log
+	cp $(2)/fill_parasitics.sha256 $$@
+endef
+$(eval $(call fill_stages,$(PNR),$(PNR_DIR),$(PNR_SHARED),PNR_DIR=$(PNR_DIR)))
 
 # the placed netlist, with its scan chains
 EQ_PLACE_DIR := $(EQ_DIR)/place

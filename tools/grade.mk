@@ -3,7 +3,7 @@
 # 7.142 ns, on the base's outline, macro places and pins. Its layout runs
 # the same stage scripts with FLOW_GRADE=140, which reads flow/grade_140.tcl,
 # into build/grade/pnr.
-.PHONY: grade grade-synth grade-place grade-cts grade-route grade-equivalence grade-place-check grade-handoff
+.PHONY: grade-fill grade grade-synth grade-place grade-cts grade-route grade-equivalence grade-place-check grade-handoff
 
 GRADE := 140
 GRADE_DIR := build/grade
@@ -19,6 +19,7 @@ grade-route: $(GRADE_DIR)/pnr/route.done
 grade-equivalence: $(GRADE_DIR)/eq/eqcheck.pass
 grade-place-check: $(GRADE_DIR)/pnr/check_place.done
 grade-handoff: $(GRADE_DIR)/pnr/handoff.done
+grade-fill: $(GRADE_DIR)/pnr/fill_parasitics.done
 
 # synthesis at the grade's period
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
@@ -75,6 +76,9 @@ $(GRADE_PNR_DIR)/check_place.done: $(GRADE_PNR_DIR)/check_place.sha256
 	CHECK_MODE=func FLOW_GRADE=$(GRADE) PNR_DIR=$(GRADE_PNR_DIR) $(PNR_CHECK) -log $(GRADE_PNR_DIR)/check_place_func.log tools/check_place.tcl
 	CHECK_MODE=shift FLOW_GRADE=$(GRADE) PNR_DIR=$(GRADE_PNR_DIR) $(PNR_CHECK) -log $(GRADE_PNR_DIR)/check_place_shift.log tools/check_place.tcl
 	cp $(GRADE_PNR_DIR)/check_place.sha256 $@
+
+# fill and the parasitics with it
+$(eval $(call fill_stages,$(GRADE_PNR),$(GRADE_PNR_DIR),$(GRADE_SHARED),FLOW_GRADE=$(GRADE) PNR_DIR=$(GRADE_PNR_DIR)))
 
 # hand-off views, one corner a session
 $(eval $(call content_stamp,$(GRADE_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(GRADE_SHARED) $(GRADE_SDCS) $(GRADE_PNR_DIR)/finish.done,$(GRADE_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(GRADE_PNR_DIR)/finish.done))

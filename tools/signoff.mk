@@ -7,15 +7,17 @@ OWN_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM
 
 # the revision under check: the base by default, the ECO from the own_eco target
 OWN_NETLIST ?= $(PNR_DIR)/5_final.v
-OWN_DEF ?= $(PNR_DIR)/5_final.def
+OWN_DEF ?= $(PNR_DIR)/6_fill.def
 OWN_RTL ?= $(RTL)
 OWN_BENCH ?= $(BENCH)
 OWN_SDC ?= constraints/bazarduzu_icic.sdc
 OWN_IDLE_RUN ?= +test=idle
 OWN_LOAD_RUN ?= +test=workload
 
-# parasitics of the layout under check, as a whole sign-off run leaves them
-OWN_PARASITICS ?= build/signoff/bazarduzu_icic/parasitics
+# parasitics of the layout under check: for a filled database its own
+# extraction with the fill, beside the sign-off's without it
+OWN_PARASITICS ?= $(PNR_DIR)/fill_parasitics
+OWN_SIGNOFF_DIR ?= build/signoff/bazarduzu_icic
 
 # views as the layout flow reads them
 OWN_LEF := $(OWN_PLATFORM)/lef/sg13g2_tech.lef $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef $(OWN_MACROS:%=$(OWN_SRAM)/lef/%.lef)
