@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all handoff signoff own_base own_utilization own_clock own_eco own_eco_changes own_metal own_metal_changes own_grade_metal own_grade_eco synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
+.PHONY: all fill handoff signoff own_base own_utilization own_clock own_eco own_eco_changes own_metal own_metal_changes own_grade_metal own_grade_eco synth equivalence sim floorplan place cts route finish gds place-check equivalence-place FORCE
 
 # content stamps
 # a stamp holds the hash of its inputs and command and is rewritten only
@@ -20,7 +20,7 @@ include tools/metal.mk
 include tools/grade.mk
 include tools/compact.mk
 
-all: synth equivalence gds handoff metal eco grade grade-equivalence grade_metal grade_eco compact
+all: synth equivalence gds fill handoff metal eco grade grade-equivalence grade-fill grade_metal grade_eco compact compact-fill
 
 synth: $(SYNTH_NETLIST)
 equivalence: $(EQ_PASS)
@@ -32,6 +32,7 @@ cts: $(PNR_DIR)/cts.done
 route: $(PNR_DIR)/route.done
 finish: $(PNR_DIR)/finish.done
 gds: $(PNR_DIR)/finish.done
+fill: $(PNR_DIR)/fill_parasitics.done
 handoff: $(PNR_DIR)/handoff.done metal-handoff eco-handoff grade-handoff grade-metal-handoff grade-eco-handoff compact-handoff
 
 place-check: $(PNR_DIR)/check_place.done
@@ -66,6 +67,37 @@ own_clock:
 	  --corner typical $(OWN_PARASITICS)/typ_1p20V_25C.spef '$(call own_libs,typ_1p20V_25C,typ_1p20V_25C)' \
 	  --corner fast $(OWN_PARASITICS)/fast_1p32V_m40C.spef '$(call own_libs,fast_1p32V_m40C,fast_1p32V_m55C)' \
 	  --sdc $(OWN_SDC) --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/clock
+
+# fill
+# The fill stage may change filler instances alone, so every other cell and
+# every wire and via must equal the routed database's. The timing with fill
+# runs both modes at both corners on the grounded-fill parasitics, beside
+# the sign-off's without fill, whose slacks it must repeat.
+.PHONY: own_fill_changes own_fill_timing own_density
+FILL_START ?= $(PNR_DIR)/5_final.def
+FILL_HELD_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+own_fill_changes:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/eco_changes.py --base $(FILL_START) --changed $(OWN_DEF) --leave-out 'sg13g2_fill_*' 'sg13g2_decap_*' \
+	  --limit 0 --list $(OWN_DIR)/fill_changes.txt
+	python3 scripts/changed_layers.py --base $(FILL_START) --changed $(OWN_DEF) \
+	  --lef $(OWN_PLATFORM)/lef/sg13g2_tech.lef --held $(FILL_HELD_LAYERS)
+
+FILL_SHIFT_SDC ?= constraints/bazarduzu_icic_shift.sdc
+own_fill_timing:
+	python3 scripts/fill_timing.py --lef $(OWN_LEF) --netlist $(OWN_NETLIST) \
+	  --mode func $(OWN_SDC) --mode shift $(FILL_SHIFT_SDC) \
+	  --corner slow slow_1p08V_125C '$(call own_libs,slow_1p08V_125C,slow_1p08V_125C)' \
+	  --corner fast fast_1p32V_m40C '$(call own_libs,fast_1p32V_m40C,fast_1p32V_m55C)' \
+	  --fill-parasitics $(OWN_PARASITICS) --plain-parasitics $(OWN_SIGNOFF_DIR)/parasitics \
+	  --signoff-report $(OWN_SIGNOFF_DIR)/report.json --openroad 'openroad -no_init -no_splash -exit -threads 1' \
+	  --jobs $(OWN_THREADS) --out $(OWN_DIR)/fill_timing
+
+# density of the final GDS by the kit's deck, on the layers that the block
+# owns; TopMetal2 is the chip's
+OWN_GDS ?= $(PNR_DIR)/6_fill.gds
+own_density:
+	python3 scripts/density_check.py $(OWN_GDS) --def $(OWN_DEF) --out-dir $(OWN_DIR)/density --threads $(OWN_THREADS)
 
 # own checks of an ECO revision, on the parasitics of its own sign-off
 # The idle and workload runs leave the decision gate off, so the power check
@@ -146,7 +178,8 @@ own_metal:
 # own checks of the base, on the parasitics of its sign-off
 .PHONY: own_base
 own_base:
-	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_port_arc; do \
+	failed=0; for check in own_fill_changes own_density own_fill_timing own_scan own_reset own_utilization own_spares own_power \
+	  own_clock own_loop own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; exit $$failed
 
@@ -154,13 +187,15 @@ own_base:
 # The bench runs at the grade's period for power, and the grade's abstract
 # must match the base's in size, pins and supply pins.
 GRADE_OWN_DIR := $(GRADE_DIR)/own
-GRADE_PARASITICS ?= build/signoff/bazarduzu_icic_140/parasitics
-GRADE_OWN := OWN_DIR=$(GRADE_OWN_DIR) OWN_NETLIST=$(GRADE_PNR_DIR)/5_final.v OWN_DEF=$(GRADE_PNR_DIR)/5_final.def \
+GRADE_PARASITICS ?= $(GRADE_PNR_DIR)/fill_parasitics
+GRADE_SIGNOFF_DIR ?= build/signoff/bazarduzu_icic_140
+GRADE_OWN := OWN_DIR=$(GRADE_OWN_DIR) OWN_NETLIST=$(GRADE_PNR_DIR)/5_final.v OWN_DEF=$(GRADE_PNR_DIR)/6_fill.def \
+  OWN_GDS=$(GRADE_PNR_DIR)/6_fill.gds FILL_START=$(GRADE_PNR_DIR)/5_final.def OWN_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) \
   OWN_SDC=$(GRADE_SDC) OWN_IDLE_RUN='+test=idle +period_ns=7.142' OWN_LOAD_RUN='+test=workload +period_ns=7.142' \
   OWN_PARASITICS=$(GRADE_PARASITICS) OWN_UTILIZATION_CEILING=52.9 \
   LOOP_NETLIST=$(GRADE_PNR_DIR)/5_final.v LOOP_SDC=$(GRADE_SDC) \
   PORT_ARC_VIEW=$(GRADE_PNR_DIR)/handoff/bazarduzu_icic_slow.lib PORT_ARC_NETLIST=$(GRADE_PNR_DIR)/5_final.v \
-  PORT_ARC_DEF=$(GRADE_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(GRADE_PARASITICS) PORT_ARC_SDC=$(GRADE_SDC)
+  PORT_ARC_DEF=$(GRADE_PNR_DIR)/6_fill.def PORT_ARC_PARASITICS=$(GRADE_PARASITICS) PORT_ARC_SDC=$(GRADE_SDC)
 
 .PHONY: own_grade own_abstract own_grade_metal own_grade_eco
 ABSTRACT_CANDIDATE ?= $(GRADE_PNR_DIR)/handoff/bazarduzu_icic.lef
@@ -174,7 +209,7 @@ own_abstract:
 .PHONY: own_port_arc
 PORT_ARC_VIEW ?= $(PNR_DIR)/handoff/bazarduzu_icic_slow.lib
 PORT_ARC_NETLIST ?= $(PNR_DIR)/5_final.v
-PORT_ARC_DEF ?= $(PNR_DIR)/5_final.def
+PORT_ARC_DEF ?= $(PNR_DIR)/6_fill.def
 PORT_ARC_PARASITICS ?= $(OWN_PARASITICS)
 PORT_ARC_SDC ?= constraints/bazarduzu_icic.sdc
 own_port_arc:
@@ -184,7 +219,8 @@ own_port_arc:
 	  --openroad 'openroad -no_init -no_splash -exit -threads 1' --out $(OWN_DIR)/port_arc
 
 own_grade:
-	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract own_port_arc; do \
+	failed=0; for check in own_fill_changes own_density own_fill_timing own_scan own_reset own_utilization own_spares own_power \
+	  own_clock own_loop own_abstract own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_OWN) || failed=1; \
 	done; exit $$failed
 
@@ -249,19 +285,22 @@ own_grade_eco: $(GRADE_ECO_DIR)/own/cases.done
 # sign-off, with the gate enabled for power; its utilization is held to
 # 60 +- 1%, and its abstract to its own outline and the base's pin order
 $(eval $(call gate_cases,COMPACT))
-COMPACT_PARASITICS ?= build/signoff/bazarduzu_icic_compact/parasitics
+COMPACT_PARASITICS ?= $(COMPACT_PNR_DIR)/fill_parasitics
+COMPACT_SIGNOFF_DIR ?= build/signoff/bazarduzu_icic_compact
 COMPACT_OWN := OWN_DIR=$(COMPACT_DIR)/own OWN_NETLIST=$(COMPACT_PNR_DIR)/5_final.v \
-  OWN_DEF=$(COMPACT_PNR_DIR)/5_final.def OWN_RTL='$(COMPACT_RTL)' OWN_BENCH='$(COMPACT_BENCH)' \
+  OWN_DEF=$(COMPACT_PNR_DIR)/6_fill.def OWN_GDS=$(COMPACT_PNR_DIR)/6_fill.gds FILL_START=$(COMPACT_PNR_DIR)/5_final.def \
+  OWN_SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) FILL_SHIFT_SDC=$(COMPACT_SOURCE)/constraints/bazarduzu_icic_shift.sdc OWN_RTL='$(COMPACT_RTL)' OWN_BENCH='$(COMPACT_BENCH)' \
   OWN_SDC=$(COMPACT_SDC) OWN_PARASITICS=$(COMPACT_PARASITICS) OWN_UTILIZATION_TARGET=60 \
   OWN_IDLE_RUN='+test=idle +cases=$(COMPACT_GATE_CASES)' OWN_LOAD_RUN='+test=workload +cases=$(COMPACT_GATE_CASES)' \
   LOOP_NETLIST=$(COMPACT_PNR_DIR)/5_final.v LOOP_SDC=$(COMPACT_SDC) \
   ABSTRACT_CANDIDATE=$(COMPACT_PNR_DIR)/handoff/bazarduzu_icic_compact.lef ABSTRACT_OUTLINE=$(COMPACT_PNR_DIR)/5_final.def \
   PORT_ARC_VIEW=$(COMPACT_PNR_DIR)/handoff/bazarduzu_icic_compact_slow.lib PORT_ARC_NETLIST=$(COMPACT_PNR_DIR)/5_final.v \
-  PORT_ARC_DEF=$(COMPACT_PNR_DIR)/5_final.def PORT_ARC_PARASITICS=$(COMPACT_PARASITICS) PORT_ARC_SDC=$(COMPACT_SDC)
+  PORT_ARC_DEF=$(COMPACT_PNR_DIR)/6_fill.def PORT_ARC_PARASITICS=$(COMPACT_PARASITICS) PORT_ARC_SDC=$(COMPACT_SDC)
 
 .PHONY: own_compact
 own_compact: $(COMPACT_DIR)/own/cases.done
-	failed=0; for check in own_scan own_reset own_utilization own_spares own_power own_clock own_loop own_abstract own_port_arc; do \
+	failed=0; for check in own_fill_changes own_density own_fill_timing own_scan own_reset own_utilization own_spares own_power \
+	  own_clock own_loop own_abstract own_port_arc; do \
 	  $(MAKE) --no-print-directory $$check $(COMPACT_OWN) || failed=1; \
 	done; exit $$failed
 
@@ -279,11 +318,11 @@ signoff: all
 	signoff run signoff/bazarduzu_icic_140_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140_metal || failed=1; \
 	signoff run signoff/bazarduzu_icic_140_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_140_eco || failed=1; \
 	signoff run signoff/bazarduzu_icic_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)_compact || failed=1; \
-	$(MAKE) --no-print-directory own_base OWN_PARASITICS=$(SIGNOFF_DIR)/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_base OWN_SIGNOFF_DIR=$(SIGNOFF_DIR) || failed=1; \
 	$(MAKE) --no-print-directory own_metal METAL_PARASITICS=$(SIGNOFF_DIR)_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_eco ECO_PARASITICS=$(SIGNOFF_DIR)_eco/parasitics || failed=1; \
-	$(MAKE) --no-print-directory own_grade GRADE_PARASITICS=$(SIGNOFF_DIR)_140/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_grade GRADE_SIGNOFF_DIR=$(SIGNOFF_DIR)_140 || failed=1; \
 	$(MAKE) --no-print-directory own_grade_metal GRADE_METAL_PARASITICS=$(SIGNOFF_DIR)_140_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_grade_eco GRADE_ECO_PARASITICS=$(SIGNOFF_DIR)_140_eco/parasitics || failed=1; \
-	$(MAKE) --no-print-directory own_compact COMPACT_PARASITICS=$(SIGNOFF_DIR)_compact/parasitics || failed=1; \
+	$(MAKE) --no-print-directory own_compact COMPACT_SIGNOFF_DIR=$(SIGNOFF_DIR)_compact || failed=1; \
 	exit $$failed

@@ -7,8 +7,8 @@ pnr = "build/pnr"
 
 [files]
 synth = "build/synth/bazarduzu_icic.v"
-def = "$pnr/5_final.def"
-gds = "$pnr/5_final.gds"
+def = "$pnr/6_fill.def"
+gds = "$pnr/6_fill.gds"
 
 [[mode]]
 name = "func"

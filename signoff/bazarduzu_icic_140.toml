@@ -7,8 +7,8 @@ pnr = "build/grade/pnr"
 
 [files]
 synth = "build/grade/synth/bazarduzu_icic.v"
-def = "$pnr/5_final.def"
-gds = "$pnr/5_final.gds"
+def = "$pnr/6_fill.def"
+gds = "$pnr/6_fill.gds"
 
 [[mode]]
 name = "func"

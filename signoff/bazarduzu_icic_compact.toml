@@ -10,8 +10,8 @@ compact = "build/compact"
 
 [files]
 synth = "$compact/synth/bazarduzu_icic.v"
-def = "$compact/pnr/5_final.def"
-gds = "$compact/pnr/5_final.gds"
+def = "$compact/pnr/6_fill.def"
+gds = "$compact/pnr/6_fill.gds"
 
 [[mode]]
 name = "func"
