@@ -61,6 +61,11 @@ set fill_metal_target 0.40
 set fill_dense_layers {Metal2 0.45 Metal3 0.45}
 set fill_topmetal1_target 0.35
 set fill_metal_space 1.0
+
+# The kit's rule values give fill a least width of 2 um and a spacing of
+# 0.6 um (1 um on Activ), stricter than the main deck's fill rules, which the
+# sign-off runs and which allow 1 um and 0.42 um. With the stricter values
+# the derivative's Metal2 stays at 34.1%, so the fill takes the deck's.
 set lefs [list $tech_lef $cell_lef]
 set layouts [list $cell_gds]
 foreach macro $macros {
@@ -71,7 +76,7 @@ set cells_gds $results_dir/6_fill_cells.gds
 exec python3 $flow_dir/../scripts/merge_gds.py $results_dir/6_fill.def $cells_gds --tech $klayout_tech \
   {*}[concat {*}[lmap lef $lefs {list --lef $lef}]] {*}[concat {*}[lmap gds $layouts {list --cells $gds}]] >@ stdout 2>@ stderr
 exec python3 $flow_dir/../scripts/fill_layout.py $cells_gds $results_dir/6_fill.gds --def $results_dir/6_fill.def \
-  --metal-target $fill_metal_target --topmetal1-target $fill_topmetal1_target --rule MFil_c=$fill_metal_space \
+  --manual-values --metal-target $fill_metal_target --topmetal1-target $fill_topmetal1_target --rule MFil_c=$fill_metal_space \
   {*}[concat {*}[lmap {layer target} $fill_dense_layers {list --layer-target $layer=$target}]] \
   --threads $thread_count >@ stdout 2>@ stderr
 file delete $cells_gds
