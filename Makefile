@@ -75,7 +75,7 @@ own_clock:
 # the sign-off's without fill, whose slacks it must repeat.
 .PHONY: own_fill_changes own_fill_timing own_density
 FILL_START ?= $(PNR_DIR)/5_final.def
-FILL_HELD_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+FILL_HELD_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1
 own_fill_changes:
 	@mkdir -p $(OWN_DIR)
 	python3 scripts/eco_changes.py --base $(FILL_START) --changed $(OWN_DEF) --leave-out 'sg13g2_fill_*' 'sg13g2_decap_*' \

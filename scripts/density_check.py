@@ -1,25 +1,4 @@
 #!/usr/bin/env python3
-"""Own density check of the block: the kit's density deck, judged.
-
-Runs the kit's density deck (libs.tech/klayout/tech/drc/rule_decks/density.drc)
-on a GDS with `klayout -b` (or reads the log and report of a run that was
-made before, --log/--report) and judges, from the deck's own output, the
-layers that the block owns against the block's targets:
-
-  Activ      35..55 % global, 25..65 % in every 800 um window
-  GatPoly    at least 15 % global
-  Metal1..5  35..60 % global, 25..75 % in every 800 um window
-  TopMetal1  25..70 % global
-
-TopMetal2 (and LBE) belong to the chip: their lines are printed, not judged.
-It prints every layer's global density and, where the deck lists windows
-(it lists only the windows that break a limit), the worst window.
-
-Exit 1 on any violation of an owned layer, and also when the deck did not
-run to its end, a rule it should have executed is missing from the log, a
-layer's figure or a report section is missing, a line of the density report
-cannot be parsed, or the area the deck took as the chip is not the die.
-"""
 import argparse
 import os
 import re
@@ -94,6 +73,9 @@ def die_from_def(path):
 
 
 def run_deck(gds, top, out_dir, threads, stem):
+    # absolute paths: the deck takes a relative report path as relative to
+    # the input's folder
+    out_dir = out_dir.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     report = out_dir / f"{stem}.lyrdb"
     log = out_dir / f"{stem}.log"
@@ -113,8 +95,8 @@ def run_deck(gds, top, out_dir, threads, stem):
     return log, report, rc
 
 
+# messages of the deck's log and the density report's figures
 def parse_log(path, fail):
-    """Messages of the deck's log; the density report's figures."""
     messages = []
     try:
         lines = Path(path).read_text(encoding="utf-8", errors="replace").splitlines()
@@ -185,8 +167,8 @@ def parse_log(path, fail):
     return info
 
 
+# the report's categories and the figures of their items
 def parse_report(path, fail):
-    """Categories of the report and, per category, the items' figures."""
     db = rdb.ReportDatabase("")
     try:
         db.load(str(path))
@@ -213,8 +195,7 @@ def parse_report(path, fail):
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__.split("\n\n")[0],
-                                 formatter_class=argparse.RawDescriptionHelpFormatter)
+    ap = argparse.ArgumentParser(description="Runs the kit's density deck on a GDS and judges the layers that the block owns.")
     ap.add_argument("gds", type=Path, help="GDS to check")
     ap.add_argument("--top", default="bazarduzu_icic", help="top cell (default bazarduzu_icic)")
     src = ap.add_mutually_exclusive_group(required=True)

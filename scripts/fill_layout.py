@@ -1,54 +1,4 @@
 #!/usr/bin/env python3
-"""Activ and metal fill of the routed block (IHP SG13G2).
-
-Reads the merged GDS of the block, adds fill boxes on the fill datatype 22
-of Activ, Metal1 to Metal5 and TopMetal1 (GatPoly only when the drawn
-GatPoly is below the kit's global minimum), all as flat boxes in the top
-cell, adds the no-fill markers of the block (one die rectangle on 1/23, 8/23,
-10/23, 30/23, 50/23, 67/23 and 126/23) and writes the GDS without time
-stamps, so that the same input gives the same bytes.
-
-Rule values are read in place from the kit's sg13g2_tech_default.json
-("drc_rules": AFil_*, GFil_*, MFil_*, TM1Fil_*). Where the JSON and the
-kit's layout rules differ (AFil_b, MFil_a1, MFil_b) the JSON is the stricter
-and is used; --manual-values takes the layout rules' values instead.
-
-Keep-outs are derived from the layout itself:
-- every layer keeps the kit's fill spacing to its drawn shapes, and the
-  fill-to-fill spacing to the die edge (so the chip's fill may come up to
-  the die edge);
-- Activ (and GatPoly) fill goes only where no cell is: the outline of every
-  instance of the top cell (its prBoundary 189/4, else its extent), grown by
-  half the fill spacing, is a keep-out, plus the kit's spacings to Activ,
-  Cont, GatPoly, NWell, nBuLay, TRANS and PWell:block of the cells;
-- a macro (an instance whose outline is at least --macro-area um2) is a
-  keep-out, with the fill spacing, over its whole outline on every fill
-  layer on which its layout has drawn shapes (Metal1 to Metal4 for the SRAMs);
-- optional keep-away rectangles (--keep-away FILE, lines
-  "LAYER x1 y1 x2 y2 DISTANCE_UM", LAYER as in the tech LEF) around which
-  fill of LAYER keeps DISTANCE.
-
-The die is cut into tiles that are filled in parallel (--threads processes);
-a tile keeps half a fill spacing to its neighbours. In a tile the free area
-of a layer, less what is narrower than the minimum fill width, is cut into
-rectangles (each polygon cut both ways, the better kept); rectangles closer
-than the fill spacing give way on one side, and every rectangle is packed
-with equal boxes between the minimum and maximum fill width at the fill
-spacing: large boxes where there is room, narrow ones where it is narrow
-(the 2.5 um band between the Metal1 rails of a row gets 2.5 um high boxes).
-What is left gets fixed-size boxes (max x max, max x min, min x max,
-min x min). A self-check drops any box that is not inside the free area or
-is too close to another. Each tile fills only up to the layer's target
-density (drawn plus fill; Activ: all it can), dropping boxes evenly where
-there is more room than that.
-
-Refill mode (--base-fill BASE.gds --refill L ...): every fill box of BASE.gds
-is taken over; on the refill layers the boxes that break the spacing to the
-new drawn shapes (or to the keep-outs) are dropped, and only the area they
-free and the area where the drawn shapes changed is filled again; every
-other layer's fill is copied shape for shape (with a warning if its drawn
-shapes changed).
-"""
 import argparse
 import json
 import multiprocessing
@@ -99,11 +49,6 @@ DEFAULT_RULES = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / \
     "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json"
 
 
-def um(value):
-    """micrometres to database units (nm), on the grid"""
-    return int(round(value * 1000.0 / GRID)) * GRID
-
-
 def floor_grid(v):
     return (v // GRID) * GRID
 
@@ -112,17 +57,27 @@ def ceil_grid(v):
     return -((-v) // GRID) * GRID
 
 
-# --------------------------------------------------------------------------
+# micrometres to database units (nm), rounded up to the grid: distances and
+# minimum widths must never come out short
+def um(value):
+    return ceil_grid(int(round(value * 1000.0)))
+
+
+# micrometres to database units, rounded down to the grid (maxima)
+def um_down(value):
+    return floor_grid(int(round(value * 1000.0)))
+
+
 # rules
 
 
+# how one layer is filled
 class LayerSpec:
-    """How one layer is filled: box sizes, spacing, keep-outs, target."""
 
     def __init__(self, name, wmin, wmax, space, keepouts, margin, target, cells_block=False):
         self.name = name
         self.gds = LAYERS[name]
-        self.wmin, self.wmax, self.space = um(wmin), um(wmax), um(space)
+        self.wmin, self.wmax, self.space = um(wmin), um_down(wmax), um(space)
         # keep-outs: list of ((layer, datatype), distance in dbu)
         self.keepouts = [(ld, um(d)) for ld, d in keepouts]
         self.margin = um(margin)  # distance of the fill to the die edge
@@ -136,13 +91,11 @@ class LayerSpec:
                 + (", no fill over cells" if self.cells_block else ""))
 
 
-# Three fill rules of the JSON are stricter than the kit's layout rules
-# (SG13G2 layout rules rev. 0.4, libs.doc/doc/SG13G2_os_layout_rules.pdf:
-# AFil.b 0.42, MFil.a1 1.00, MFil.b 0.42, changed in rev. 0.2), which the
-# kit's full deck sg13g2_maximal.drc checks and the kit's fill macros use
-# (1 x 1 um metal fill, 0.42 um apart). The JSON's values are used (they
-# pass both); --manual-values takes the manual's for these three, which
-# leaves more room for fill.
+# The kit's rule values hold three fill rules stricter than its layout
+# rules (SG13G2 Layout Rules, section 5, rules AFil.b, MFil.a1 and MFil.b),
+# whose values of 0.42, 1.00 and 0.42 um the kit's full deck checks and the
+# kit's fill macros use. --manual-values takes the layout rules' values,
+# which leave more room for fill.
 MANUAL_VALUES = {"AFil_b": 0.42, "MFil_a1": 1.0, "MFil_b": 0.42}
 
 
@@ -170,8 +123,8 @@ def load_rules(path, manual, overrides):
     return r
 
 
+# the fill recipe of every layer from the kit's rule values
 def layer_specs(rule, metal_target, tm1_target):
-    """The fill recipe of every layer from the kit's rule values."""
     specs = {}
     act = LAYERS["Activ"]
     gat = LAYERS["GatPoly"]
@@ -206,13 +159,11 @@ def layer_specs(rule, metal_target, tm1_target):
     return specs
 
 
-# --------------------------------------------------------------------------
 # inputs
 
 
+# DIEAREA of a DEF as a box in database units
 def die_from_def(path):
-    """DIEAREA of a DEF as a box in database units (nm; the DEF's own units
-    are converted)."""
     units = 1000.0
     with open(path) as f:
         for line in f:
@@ -230,8 +181,8 @@ def die_from_def(path):
     sys.exit(f"{PROG}: no DIEAREA in {path}")
 
 
+# keep-away rectangles
 def read_keep_away(path):
-    """Keep-away rectangles: {layer name: [(box, distance dbu), ...]}"""
     names = {n.lower(): n for n in LAYERS}
     result = defaultdict(list)
     with open(path) as f:
@@ -248,18 +199,18 @@ def read_keep_away(path):
                 sys.exit(f"{PROG}: {path}:{number}: not a number in: {line.strip()}")
             if dist < 0:
                 sys.exit(f"{PROG}: {path}:{number}: negative distance")
-            box = db.Box(um(min(x1, x2)), um(min(y1, y2)), um(max(x1, x2)), um(max(y1, y2)))
+            # on the grid, rounded outwards, so that the distance is never short
+            nm = [int(round(v * 1000.0)) for v in (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))]
+            box = db.Box(floor_grid(nm[0]), floor_grid(nm[1]), ceil_grid(nm[2]), ceil_grid(nm[3]))
             result[names[words[0].lower()]].append((box, um(dist)))
     return result
 
 
-# --------------------------------------------------------------------------
-# packing: free area -> boxes
+# packing of the free area into boxes
 
 
+# cut a polygon into rectangles (on the grid)
 def rectangles(poly, mode):
-    """Cut a polygon into rectangles (on the grid); pieces that are not
-    rectangles (only from non-Manhattan shapes) are dropped."""
     rects = []
     for part in poly.decompose_convex(mode):
         box = part.bbox()
@@ -270,8 +221,8 @@ def rectangles(poly, mode):
     return rects
 
 
+# join rectangles stacked on the same x range, then on the same y range
 def coalesce(rects):
-    """Join rectangles stacked on the same x range, then on the same y range."""
     for lo, hi, k1, k2 in ((1, 3, 0, 2), (0, 2, 1, 3)):
         groups = defaultdict(list)
         for r in rects:
@@ -291,10 +242,8 @@ def coalesce(rects):
     return rects
 
 
+# of every pair of rectangles closer than `space` (touching included), the one that loses less area moves its facing side back, so that boxes packed into them keep the spacing
 def separate(rects, space):
-    """Of every pair of rectangles closer than `space` (touching included),
-    the one that loses less area moves its facing side back, so that boxes
-    packed into them keep the spacing."""
     bucket = max(4 * space, 4000)
     grid = defaultdict(list)
     for i, r in enumerate(rects):
@@ -334,8 +283,8 @@ def separate(rects, space):
     return [[r[0] + c[0], r[1] + c[1], r[2] - c[2], r[3] - c[3]] for r, c in zip(rects, cut)]
 
 
+# equal pieces of width wmin..wmax at `space` that cover lo..hi best
 def split(lo, hi, wmin, wmax, space):
-    """Equal pieces of width wmin..wmax at `space` that cover lo..hi best."""
     length = hi - lo
     if length < wmin:
         return []
@@ -362,10 +311,8 @@ def boxes_area(boxes):
     return sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
 
 
+# fixed-size boxes, largest first, placed by KLayout's fill_region with the pattern fitted to each polygon
 def grid_fill(region, sizes, space):
-    """Fixed-size boxes, largest first, placed by KLayout's fill_region
-    with the pattern fitted to each polygon; what one size leaves is offered
-    to the next."""
     scratch = db.Layout()
     scratch.dbu = 0.001
     target = scratch.create_cell("FILL")
@@ -392,11 +339,8 @@ def grid_fill(region, sizes, space):
     return boxes
 
 
+# boxes (x1, y1, x2, y2) inside `region`, wmin..wmax wide, at least `space` apart
 def pack(region, wmin, wmax, space):
-    """Boxes (x1, y1, x2, y2) inside `region`, wmin..wmax wide, at least
-    `space` apart. The part of the region where a wmin square fits is cut
-    into rectangles (each polygon both ways, the better kept), rectangles
-    are packed with equal boxes; what is left gets fixed-size boxes."""
     half = wmin // 2 - GRID
     opened = region.sized(-half).sized(half) & region
     chosen = []
@@ -422,9 +366,8 @@ def box_region(boxes):
     return region
 
 
+# drop any box that is not inside the free area or is closer than the spacing to another box (a safety net
 def check_boxes(boxes, allowed, space):
-    """Drop any box that is not inside the free area or is closer than the
-    spacing to another box (a safety net; the packing should not make any)."""
     if not boxes:
         return boxes, 0
     region = box_region(boxes)
@@ -439,8 +382,8 @@ def check_boxes(boxes, allowed, space):
     return [b for b in boxes if b not in drop], len(drop)
 
 
+# keep about keep_area of the boxes, spread evenly (deterministic)
 def thin(boxes, keep_area):
-    """Keep about keep_area of the boxes, spread evenly (deterministic)."""
     total = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
     if total <= keep_area:
         return boxes
@@ -457,15 +400,13 @@ def thin(boxes, keep_area):
     return kept
 
 
-# --------------------------------------------------------------------------
 # tile work (runs in worker processes forked after the layout is read)
 
 CTX = {}
 
 
+# flat drawn shapes of (layer, datatype) touching `search` (Box or Region) in the input layout (or in the base-fill layout
 def drawn_region(layer_dt, search, which="layout"):
-    """Flat drawn shapes of (layer, datatype) touching `search` (Box or Region)
-    in the input layout (or in the base-fill layout: which="base")."""
     ly, top = CTX[which], CTX[which + "_top"]
     index = ly.find_layer(*layer_dt)
     if index is None:
@@ -483,8 +424,8 @@ def tile_box(ix, iy):
                   min(die.left + (ix + 1) * tile, die.right), min(die.bottom + (iy + 1) * tile, die.top))
 
 
+# fill the layers of one tile
 def tile_job(task):
-    """Fill the layers of one tile. Returns {layer: (boxes, stats)}."""
     ix, iy, layers, extra = task
     ctx = CTX
     die, halo = ctx["die"], ctx["halo"]
@@ -496,13 +437,14 @@ def tile_job(task):
         stats = {"area": core.area()}
         # the tile's share of the die, less the edge margin and half a
         # fill spacing to the neighbouring tiles
-        inner = die.enlarged(-spec.margin, -spec.margin) & core.enlarged(-(spec.space // 2), -(spec.space // 2))
+        half = ceil_grid(-(-spec.space // 2))
+        inner = die.enlarged(-spec.margin, -spec.margin) & core.enlarged(-half, -half)
         room = db.Region(inner) if not inner.empty() else db.Region()
         blocked = db.Region()
         near = search
         if spec.cells_block:
             # no fill over a cell, and half a fill spacing off its outline
-            cells = (ctx["cell_outlines"] & db.Region(search)).sized(floor_grid(spec.space // 2))
+            cells = (ctx["cell_outlines"] & db.Region(search)).sized(half)
             blocked += cells
             room -= cells
             near = room.sized(halo)
@@ -565,13 +507,11 @@ def gatpoly_area_job(task):
     return r.area()
 
 
-# --------------------------------------------------------------------------
 # set-up in the main process
 
 
+# outlines of the top cell's instances that carry device layers, and per fill layer the outlines of the macros that have drawn shapes on it
 def instance_outlines(layout, top, macro_area, fill_layers):
-    """Outlines of the top cell's instances that carry device layers, and
-    per fill layer the outlines of the macros that have drawn shapes on it."""
     pr = layout.find_layer(*PRBOUNDARY_CELL)
     device = [layout.find_layer(*ld) for ld in DEVICE_LAYERS]
     device = [i for i in device if i is not None]
@@ -630,8 +570,8 @@ def read_base_fill(path, fill_layers):
     return result, ly, top
 
 
+# per tile
 def bucket_boxes(boxes, die, tile, halo):
-    """Per tile: the boxes that touch the tile grown by halo."""
     nx = -(-die.width() // tile)
     ny = -(-die.height() // tile)
     out = defaultdict(list)
@@ -653,8 +593,7 @@ def run_tiles(pool, job, tasks):
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__.split("\n\n")[0],
-                                 formatter_class=argparse.RawDescriptionHelpFormatter)
+    ap = argparse.ArgumentParser(description="Adds Activ and metal fill and the no-fill markers to a routed block's GDS.")
     ap.add_argument("input", type=Path, help="routed, merged GDS (not filled)")
     ap.add_argument("output", type=Path, help="filled GDS to write")
     ap.add_argument("--def", dest="def_file", type=Path, required=True, help="DEF of the block (DIEAREA)")
