@@ -99,6 +99,14 @@ OWN_GDS ?= $(PNR_DIR)/6_fill.gds
 own_density:
 	python3 scripts/density_check.py $(OWN_GDS) --def $(OWN_DEF) --out-dir $(OWN_DIR)/density --threads $(OWN_THREADS)
 
+# the kit's chip fill over the filled base inside a scratch seal ring; its
+# Activ step fills two corner windows of 1 mm2, since over the whole block
+# it needs more than 37 GB
+.PHONY: chip-fill-probe
+CHIP_FILL_WINDOWS := --activ-window 0 0 1000 1000 --activ-window 889.28 1649.78 1889.28 2649.78
+chip-fill-probe: $(PNR_DIR)/fill.done
+	python3 scripts/chip_fill_probe.py $(PNR_DIR)/6_fill.gds build/chip_fill $(CHIP_FILL_WINDOWS)
+
 # own checks of an ECO revision, on the parasitics of its own sign-off
 # The idle and workload runs leave the decision gate off, so the power check
 # runs copies of their cases with ENABLE and a threshold in every set.

@@ -76,6 +76,9 @@ def run_deck(gds, top, out_dir, threads, stem):
     # absolute paths: the deck takes a relative report path as relative to
     # the input's folder
     out_dir = out_dir.resolve()
+    # the deck takes relative paths from the GDS's folder
+    out_dir = out_dir.resolve()
+    gds = gds.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     report = out_dir / f"{stem}.lyrdb"
     log = out_dir / f"{stem}.log"
