@@ -124,7 +124,7 @@ $(COMPACT_DIR)/power_sources.pass: $(COMPACT_PNR_DIR)/finish.done $(COMPACT_POWE
 $(eval $(call fill_stages,$(COMPACT_PNR),$(COMPACT_PNR_DIR),$(COMPACT_SHARED),FLOW_DERIVATIVE=compact PNR_DIR=$(COMPACT_PNR_DIR)))
 
 # hand-off views, one corner a session
-$(eval $(call content_stamp,$(COMPACT_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(COMPACT_SHARED) $(COMPACT_SDCS) $(COMPACT_PNR_DIR)/finish.done,$(COMPACT_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(COMPACT_PNR_DIR)/finish.done))
+$(eval $(call content_stamp,$(COMPACT_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(COMPACT_SHARED) $(COMPACT_SDCS) $(COMPACT_PNR_DIR)/fill_parasitics.done,$(COMPACT_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(COMPACT_PNR_DIR)/fill_parasitics.done))
 
 $(COMPACT_PNR_DIR)/handoff.done: $(COMPACT_PNR_DIR)/handoff.sha256
 	rm -rf $@ $(COMPACT_PNR_DIR)/handoff

@@ -82,7 +82,7 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
 # hand-off views, one corner a session
 HANDOFF_CORNERS := slow fast
-$(eval $(call content_stamp,$(PNR_DIR)/handoff.sha256,flow/handoff.tcl $(PNR_SHARED) $(SDC) $(PNR_DIR)/finish.done,$(PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(PNR_DIR)/finish.done))
+$(eval $(call content_stamp,$(PNR_DIR)/handoff.sha256,flow/handoff.tcl $(PNR_SHARED) $(SDC) $(PNR_DIR)/fill_parasitics.done,$(PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(PNR_DIR)/fill_parasitics.done))
 
 $(PNR_DIR)/handoff.done: $(PNR_DIR)/handoff.sha256
 	rm -f $@

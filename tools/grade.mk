@@ -81,7 +81,7 @@ $(GRADE_PNR_DIR)/check_place.done: $(GRADE_PNR_DIR)/check_place.sha256
 $(eval $(call fill_stages,$(GRADE_PNR),$(GRADE_PNR_DIR),$(GRADE_SHARED),FLOW_GRADE=$(GRADE) PNR_DIR=$(GRADE_PNR_DIR)))
 
 # hand-off views, one corner a session
-$(eval $(call content_stamp,$(GRADE_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(GRADE_SHARED) $(GRADE_SDCS) $(GRADE_PNR_DIR)/finish.done,$(GRADE_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(GRADE_PNR_DIR)/finish.done))
+$(eval $(call content_stamp,$(GRADE_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(GRADE_SHARED) $(GRADE_SDCS) $(GRADE_PNR_DIR)/fill_parasitics.done,$(GRADE_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(GRADE_PNR_DIR)/fill_parasitics.done))
 
 $(GRADE_PNR_DIR)/handoff.done: $(GRADE_PNR_DIR)/handoff.sha256
 	rm -f $@
