@@ -112,18 +112,30 @@ close $spef
 # corner scale
 # the sign-off times the slow and fast corners with the nominal
 # extraction's capacitance scaled by 1.12 and 0.88, written as C_UNIT
-foreach {corner capacitance_scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
-  set nominal [open $typical_spef]
-  set scaled [open $fill_dir/$corner.spef w]
+proc write_corner {nominal_spef spef capacitance_scale} {
+  set nominal [open $nominal_spef]
+  set scaled [open $spef w]
   while {[gets $nominal line] >= 0 && ![string match {[*]C_UNIT *} $line]} {
     puts $scaled $line
   }
   if {$line ne "*C_UNIT 1 PF"} {
-    error "fill parasitics: $typical_spef has '$line' where *C_UNIT 1 PF was expected"
+    error "fill parasitics: $nominal_spef has '$line' where *C_UNIT 1 PF was expected"
   }
   puts $scaled "*C_UNIT $capacitance_scale PF"
   fcopy $nominal $scaled
   close $nominal
   close $scaled
 }
-puts "fill parasitics: [dict size $counts] layers of fill on $fill_net_name, SPEFs in $fill_dir"
+write_corner $typical_spef $fill_dir/slow_1p08V_125C.spef 1.12
+write_corner $typical_spef $fill_dir/fast_1p32V_m40C.spef 0.88
+
+# extraction without fill
+# A chip's hold check at the block's ports gains margin from capacitance, so
+# the fast hand-off view is timed without fill, the smaller capacitance.
+odb::dbNet_destroy $fill_net
+set plain_dir $fill_dir/without_fill
+file mkdir $plain_dir
+extract_parasitics -ext_model_file $fill_rules
+write_spef $plain_dir/typ_1p20V_25C.spef
+write_corner $plain_dir/typ_1p20V_25C.spef $plain_dir/fast_1p32V_m40C.spef 0.88
+puts "fill parasitics: [dict size $counts] layers of fill on $fill_net_name, SPEFs in $fill_dir, without fill in $plain_dir"

@@ -56,31 +56,43 @@ foreach line [split [read $tech_file] \n] {
 }
 close $tech_file
 
-# extraction
-set nominal_spef $results_dir/handoff_${corner}_nominal.spef
-extract_parasitics -ext_model_file $rc_rules
-write_spef $nominal_spef
-
-# corner scale
-# The sign-off times the slow corner with 1.12 times and the fast corner
-# with 0.88 times the capacitance of the kit's nominal extraction, and
-# keeps its resistance. It writes the factor as the SPEF's C_UNIT, so the
-# view's SPEF does the same.
-set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+# parasitics of a filled database
+# Its fill stage extracts as the sign-off does and scales each corner. The
+# slow view takes the parasitics with the fill grounded, and the fast view
+# those without fill, the smaller capacitance, so that a chip's hold check
+# at the ports gains no margin from the fill.
 set spef_file $handoff_dir/${view_name}_$corner.spef
-set nominal [open $nominal_spef]
-set scaled [open $spef_file w]
-while {[gets $nominal line] >= 0 && ![string match {[*]C_UNIT *} $line]} {
-  puts $scaled $line
+set fill_spefs [dict create slow $results_dir/fill_parasitics/slow_1p08V_125C.spef \
+  fast $results_dir/fill_parasitics/without_fill/fast_1p32V_m40C.spef]
+set filled [file exists $results_dir/6_fill.gds]
+if {$filled} {
+  file copy -force [dict get $fill_spefs $corner] $spef_file
+} else {
+  # extraction
+  set nominal_spef $results_dir/handoff_${corner}_nominal.spef
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $nominal_spef
+
+  # corner scale
+  # The sign-off times the slow corner with 1.12 times and the fast corner
+  # with 0.88 times the capacitance of the kit's nominal extraction, and
+  # keeps its resistance. It writes the factor as the SPEF's C_UNIT, so the
+  # view's SPEF does the same.
+  set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+  set nominal [open $nominal_spef]
+  set scaled [open $spef_file w]
+  while {[gets $nominal line] >= 0 && ![string match {[*]C_UNIT *} $line]} {
+    puts $scaled $line
+  }
+  if {$line ne "*C_UNIT 1 PF"} {
+    error "handoff: $nominal_spef has '$line' where *C_UNIT 1 PF was expected"
+  }
+  puts $scaled "*C_UNIT $capacitance_scale PF"
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+  file delete $nominal_spef
 }
-if {$line ne "*C_UNIT 1 PF"} {
-  error "handoff: $nominal_spef has '$line' where *C_UNIT 1 PF was expected"
-}
-puts $scaled "*C_UNIT $capacitance_scale PF"
-fcopy $nominal $scaled
-close $nominal
-close $scaled
-file delete $nominal_spef
 
 # timing from the scaled SPEF
 # the extraction alone leaves the timer without wires, so the view is
@@ -123,6 +135,6 @@ if {$corner eq "slow"} {
     file copy -force $delivered_sdc $handoff_dir/$view_name.sdc
     file copy -force $shift_sdc_file $handoff_dir/${view_name}_shift.sdc
   }
-  file copy -force $results_dir/5_final.gds $handoff_dir/$view_name.gds
+  file copy -force $results_dir/[expr {$filled ? "6_fill.gds" : "5_final.gds"}] $handoff_dir/$view_name.gds
 }
 puts "handoff: $corner views in $handoff_dir"
