@@ -73,9 +73,6 @@ def die_from_def(path):
 
 
 def run_deck(gds, top, out_dir, threads, stem):
-    # absolute paths: the deck takes a relative report path as relative to
-    # the input's folder
-    out_dir = out_dir.resolve()
     # the deck takes relative paths from the GDS's folder
     out_dir = out_dir.resolve()
     gds = gds.resolve()
