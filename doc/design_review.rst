@@ -563,3 +563,94 @@ kit's SRAM sizes, gave rows V1 to V5.
        pin names, edges, order and layers.
      - ``make own_compact`` (abstract in the own-outline mode); the
        integration notes
+
+Release 1.5
+-----------
+
+A reading of the plan for the filled block, with the densities recomputed
+from the kit's rule values, fill scripts and cells and from the landed run
+records, gave rows W1 to W5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - W1
+     - Neither fill route of the plan fills this block. The kit's fill
+       scripts fill only inside the opening of a seal ring and fill
+       TopMetal1 and TopMetal2 in one step. The platform's rules for the
+       router's density fill have no Activ or GatPoly entry, do have
+       TopMetal2, and their 2 x 5 um Metal1 shape with 1 um of clearance
+       fits no row, so Metal1 would reach about 27.7% against 35%.
+     - serious
+     - The fill stage runs the project's own fill script. It reads the
+       kit's rule values in place, fills only inside the die, layer by
+       layer, on the layers that the block owns, and uses boxes down to
+       the kit's smallest fill square where the space is narrow. The same
+       script refills one layer alone for the revisions.
+     - ``make own_density`` on each filled database; DRC of the fill in
+       each whole sign-off; the record "Fill of the bases and the compact
+       derivative"
+   * - W2
+     - Activ needs about 133,000 um2 more in the base (93,000 in the
+       derivative), and fill may go only where no cell stands, which
+       reaches about 34.3% at best. The plain fill cells already carry
+       about 37% Activ, and the integration notes said that they hold only
+       their supply rails.
+     - serious
+     - Decap cells (about 49% Activ) take the place of plain fill cells
+       wherever their Metal1 keeps the kit's wide-metal spacing from every
+       other Metal1 shape, checked shape by shape before the database is
+       written and again by the router's checker. Activ fill is added in
+       the cell-free area. The swap alone reaches 38.0% in the base, so the
+       keep-outs stay as released. The integration notes are not yet
+       corrected.
+     - Activ density of each database (``make own_density``); the router
+       check and DRC of each whole sign-off; ``make own_fill_changes``
+       (no other cell and no wire changed)
+   * - W3
+     - The chip's fill avoids only drawn shapes, fill and no-fill markers.
+       Without markers it fills every gap of the block, including the
+       wider distances kept around its wires, so the block's views would
+       no longer describe the chip. The kit's all-layer marker would also
+       block TopMetal2, which the chip fills.
+     - serious
+     - The top cell carries the kit's no-fill markers over the die on
+       Activ, Metal1 to Metal5 and TopMetal1, and none on GatPoly or
+       TopMetal2.
+     - ``scripts/chip_fill_probe.py``: the kit's fill over a filled GDS in
+       a scratch seal ring adds no shape inside the outline below
+       TopMetal2
+   * - W4
+     - The run time was planned from the sign-offs alone. Seven density
+       runs, the fill, the timing with fill and slower DRC and LVS on
+       filled GDS push the release run past a session, and two sign-offs
+       at 8 threads need 16 threads on 15 cores.
+     - serious
+     - The time of one filled database and the peak memory of its DRC,
+       LVS and density runs were measured on the first base: a whole
+       sign-off peaks at 24 to 26 GB, so two sign-off lanes of 7 threads
+       do not fit the machine's 47 GB. The sign-offs run one after the
+       other, with the own checks in a second lane, and the layout stages
+       keep their pinned 8 threads. Seven sign-offs of 40 to 55 minutes
+       one after the other take about 5.7 hours, so the release run does
+       not fit in a session as planned (open).
+     - the record "Fill of the bases and the compact derivative"
+   * - W5
+     - If the sign-off cannot see the fill, views written from
+       grounded-fill parasitics at both corners would make the fast view's
+       port arcs slower than the block, and a chip's hold check at the
+       ports would gain margin that is not there.
+     - minor
+     - The sign-off's extraction was seen to ignore fill in the database,
+       so the timing with fill is an own check on grounded-fill
+       parasitics. The slow views of the filled databases come from those
+       parasitics and the fast views from the extraction without fill,
+       the smaller capacitance.
+     - ``make own_fill_timing``; ``make own_port_arc`` on the filled
+       databases (slow views); the fast port arc is not yet compared

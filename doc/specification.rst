@@ -763,3 +763,82 @@ two gates inferred on             1 each 5         2           73.7, 91.0
 ================================= ====== ========= =========== ==========
 
 The 1,197 reset nets hold at most 7 loads.
+
+Fill
+~~~~
+
+The block owns Activ, GatPoly and Metal1 to TopMetal1 inside its outline,
+and every database carries its own fill of them. TopMetal2, its fill and its
+density are the chip's. The fill stage runs on the routed database and
+changes filler instances alone, so every logic cell, wire and via stays as
+routed. The kit's density deck judges the final GDS over the die.
+
+========== ============================ ============================
+layer      over the die                 in every 800 um window
+========== ============================ ============================
+Activ      35% to 55%                   25% to 65%
+GatPoly    at least 15%
+Metal1 to  35% to 60%                   25% to 75%
+Metal5
+TopMetal1  25% to 70%
+========== ============================ ============================
+
+Activ is the hard layer. The routed 117 MHz base holds 1,619,154 um2 of
+Activ, 32.34% of its 5,006,176 um2 die, so 35% needs about 133,000 um2
+more. Fill may not cover a cell, since the sign-off holds the GDS to the
+database, and the die ring and the macro keep-outs (about 211,000 um2)
+reach about 34.3% at best. The plain fill cells already carry Activ:
+``sg13g2_fill_8`` holds 5.33 um2 on its 14.5 um2 (36.7%), while
+``sg13g2_decap_8`` holds 6.36 um2 on 12.7 um2 (50.1%) and
+``sg13g2_decap_4`` 3.54 um2 on 7.26 um2 (48.7%). The fill stage therefore
+takes out the plain fill and places decap cells of seven and four sites
+first, then plain fill of two and one site in the gaps left. The body of a
+decap cell's Metal1 covers most of the cell, so each candidate is held to
+every other Metal1 shape of the routed GDS at the kit's wide-metal spacing
+(M1.e, 0.22 um). A candidate that comes closer gives way to plain fill, and
+the router's checker runs over the result. In all three databases every
+candidate keeps the spacing. The decap cells bring the 117 MHz base to
+37.99% Activ, and Activ fill of 1 to 5 um boxes in the die ring and the
+keep-outs brings it to 41.25%, so the keep-outs stay as released.
+
+GatPoly lies at 24.8% in the routed base and needs no fill. The decap cells
+also raise Metal1 from 25.6% (rails and cells) to 39.8%.
+
+Metal2 to Metal5 carry 13% to 19% of routing and supply. The fill script
+cuts the die into tiles of 200 um and fills each tile up to 40% on Metal1
+to Metal5 (45% on Metal2 and Metal3) and 35% on TopMetal1, a few points
+above the kit's minimums. The memories obstruct Metal1 to Metal4 over a
+third of the die, where no fill can go, so the totals over the die stay
+below the tile targets. Metal fill is drawn as boxes from 1 um to 5 um wide,
+0.42 um from each other, as the kit's full deck allows. The kit's rule
+values hold 2 um and 0.6 um, with which the derivative's Metal2 stays at
+34.1%. TopMetal1 fill uses boxes from 5 um to 10 um, 3 um from the supply
+pins, which the chip's TopMetal2 lands on. Nothing is drawn on TopMetal2.
+
+Fill beside a wire adds capacitance. At the kit's 0.42 um from drawn metal,
+fill up to 40% cost the 117 MHz base 0.223 ns of setup slack at the slow
+corner. Metal fill therefore keeps 1 um from drawn metal, which halves the
+cost. Keeping it 2 um from the clock nets as well gave nothing more (the
+record "Fill of the bases and the compact derivative").
+
+The top cell carries the kit's no-fill markers over the die on Activ,
+Metal1 to Metal5 and TopMetal1, so that a chip's fill stays out of the
+block. There is none on TopMetal2, which the chip fills over the block, nor
+on GatPoly, whose no-fill area the kit limits to 400 x 400 um.
+
+The sign-off's extraction passes over fill in a database, so it times the
+block without fill. An own check times a copy of the final layout in which
+the fill's metal shapes belong to a grounded net, the pessimistic model for
+setup, with the sign-off's extraction rules and corner scaling, in both
+modes at both corners. The own checks of the clock tree, the memory margins,
+the decision loop and the port arc take the same parasitics.
+
+A filled database takes about 75 minutes from the routed database to its
+own checks on 8 cores: 5 minutes for the fill stage and its extraction,
+2 minutes for the views, 40 to 55 minutes for the whole sign-off and
+15 minutes for the own checks. The sign-off peaks at 24 to 26 GB (its own
+process about 8 GB, the DRC and the router's check the rest), the own
+checks at 2.8 GB and the density deck at 1.9 GB on 4 threads. Two whole
+sign-offs at 7 threads each would need more than the machine's 47 GB
+once their DRC runs overlap, so they run one after the other, with the
+own checks of the database before in a second lane.

@@ -478,6 +478,56 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (30, 31, 31, 30, 31, 31, 30), after the release run's sign-offs
+   * - fill_exp_50, fill_exp_a, fill_exp_b, fill_exp_c (117 MHz base)
+     - 09440ab
+     - scratch
+     - fill and timing with fill
+     - +0.602, +0.668, +0.781, +0.781
+     -  
+     -  
+     -  
+     -  
+     - setup with fill at 50% and 0.42 um, 40% and 0.42 um, 40% and 1 um, and with 2 um from the clock wires
+   * - signoff_fill_base
+     - 09440ab
+     - feb671e
+     - whole sign-off of the filled GDS
+     - +0.892 (+0.781 with fill)
+     - 0.00
+     - +0.125 (+0.122 with fill)
+     - 0
+     - 0
+     - SIGNOFF PASS (29); own checks pass; Activ 41.25%, metals 38.2% to 41.4%
+   * - signoff_fill_grade
+     - 09440ab
+     - 8153b81
+     - whole sign-off of the filled GDS
+     - +0.223 (+0.222 with fill)
+     - 0.00
+     - +0.112 (+0.119 with fill)
+     - 0
+     - 0
+     - SIGNOFF PASS (29); own checks pass; Activ 41.24%, metals 38.3% to 41.4%
+   * - signoff_fill_compact
+     - 09440ab and both patches
+     - 8153b81
+     - whole sign-off of the filled GDS
+     - +1.151 (+1.079 with fill)
+     - 0.00
+     - +0.119 (+0.117 with fill)
+     - 0
+     - 0
+     - SIGNOFF PASS (29); own checks pass; Activ 41.12%, metals 36.6% to 40.6%
+   * - density_scratch
+     - 09440ab
+     - 8153b81
+     - signoff run --only drc, density on, scratch configuration
+     -  
+     -  
+     -  
+     -  
+     - TM2.c
+     - SIGNOFF FAIL, as expected: TopMetal2 is the chip's
 
 Records:
 
@@ -501,3 +551,4 @@ Records:
 * Abstract comparison for an own outline
 * Compact derivative at 60% utilization
 * Release run of 1.4
+* Fill of the bases and the compact derivative

@@ -16,7 +16,7 @@ bazarduzu_icic,exceptions,31
 bazarduzu_icic,hold_slack_ns,0.124886
 bazarduzu_icic,max_delays_ns,55
 bazarduzu_icic,period_ns,8.547
-bazarduzu_icic,power_mw,117.737
+bazarduzu_icic,power_mw,117.867
 bazarduzu_icic,setup_slack_ns,0.891672
 bazarduzu_icic,synth_cells,51240
 bazarduzu_icic,timed_endpoints,50928
@@ -38,7 +38,7 @@ bazarduzu_icic_140,exceptions,31
 bazarduzu_icic_140,hold_slack_ns,0.112398
 bazarduzu_icic_140,max_delays_ns,61.8
 bazarduzu_icic_140,period_ns,7.142
-bazarduzu_icic_140,power_mw,140.838
+bazarduzu_icic_140,power_mw,140.968
 bazarduzu_icic_140,setup_slack_ns,0.223221
 bazarduzu_icic_140,synth_cells,51598
 bazarduzu_icic_140,timed_endpoints,50928
@@ -104,7 +104,7 @@ bazarduzu_icic_compact,exceptions,31
 bazarduzu_icic_compact,hold_slack_ns,0.119466
 bazarduzu_icic_compact,max_delays_ns,55
 bazarduzu_icic_compact,period_ns,8.547
-bazarduzu_icic_compact,power_mw,117.42
+bazarduzu_icic_compact,power_mw,117.512
 bazarduzu_icic_compact,setup_slack_ns,1.15075
 bazarduzu_icic_compact,synth_cells,51253
 bazarduzu_icic_compact,timed_endpoints,51132
