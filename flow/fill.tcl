@@ -63,9 +63,10 @@ set fill_topmetal1_target 0.35
 set fill_metal_space 1.0
 
 # The kit's rule values give fill a least width of 2 um and a spacing of
-# 0.6 um (1 um on Activ), stricter than the main deck's fill rules, which the
-# sign-off runs and which allow 1 um and 0.42 um. With the stricter values
-# the derivative's Metal2 stays at 34.1%, so the fill takes the deck's.
+# 0.6 um (1 um on Activ), stricter than the fill rules of the kit's full
+# deck, which the sign-off runs and which allow 1 um and 0.42 um. With the
+# stricter values the derivative's Metal2 stays at 34.1%, so the fill takes
+# the deck's.
 set lefs [list $tech_lef $cell_lef]
 set layouts [list $cell_gds]
 foreach macro $macros {
