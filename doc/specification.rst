@@ -194,7 +194,9 @@ edge at which ``in_valid`` and ``in_ready`` are both high.
   the column that carried ``sym_start`` begins the next symbol. This counts
   in EARLY_COUNT.
 * With ENABLE low, the core finishes the symbol in progress and then accepts
-  nothing. An early ``sym_start`` that arrives while ENABLE is low completes
+  nothing. Between symbols ``in_ready`` falls at the edge at which the core's
+  ENABLE falls, so a first column offered while ENABLE falls is either
+  refused or starts a symbol that runs to its end. An early ``sym_start`` that arrives while ENABLE is low completes
   the symbol in progress with zero words as above, and its column is dropped
   and counted, since no new symbol may start.
 * The segment parity toggles when a segment's first column is accepted, so a

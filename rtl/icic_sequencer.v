@@ -109,7 +109,10 @@ module icic_sequencer #(
   wire [1:0] outstanding_next = outstanding + {1'b0, symbol_ends} - {1'b0, out_symbol_done};
   wire       room = outstanding_next < OUTSTANDING_LIMIT;
   wire       in_symbol_next = start_symbol | (in_symbol & ~abandon & ~symbol_done);
-  wire       wait_ready = enable_settled & room & in_valid;
+  // in_ready rises only on the value that enable_settled takes at the same
+  // edge, so the column it admits is judged by the same ENABLE
+  wire       enable_next = enable & enable_seen;
+  wire       wait_ready = enable_next & room & in_valid;
   wire       wake = (state == STATE_IDLE) & in_valid & enable_settled & room;
 
   // enable and holding copy
@@ -122,7 +125,7 @@ module icic_sequencer #(
       hold_count <= 4'd13;
     end else begin
       enable_seen <= enable;
-      enable_settled <= enable & enable_seen;
+      enable_settled <= enable_next;
       if (enable && !enable_seen) begin
         hold_length <= cfg_seg_len;
         hold_last_length <= cfg_seg_last_len;
@@ -192,7 +195,7 @@ module icic_sequencer #(
         end
 
         STATE_WAKE: begin
-          if (enable_settled && room) begin
+          if (enable_next && room) begin
             state <= STATE_LOAD;
             in_ready <= 1'b1;
           end else begin

@@ -1382,6 +1382,8 @@ module tb_bazarduzu_icic;
 
   // drops offered in every cycle while the fabric reset falls; the core stops taking them
   // once its view of that reset falls, at once in test mode and two edges later otherwise
+  int cut_functional = CUT_EDGES;
+
   task automatic fabric_reset_cut(input bit scan);
     int last_taken;
     configure(symbol_set[0], 1'b1);
@@ -1409,9 +1411,16 @@ module tb_bazarduzu_icic;
     ahb_hresetn = 1'b1;
     test_mode = 1'b0;
     cfg_loaded_set = -1;
-    if (last_taken != (scan ? CUT_EDGES_SCAN : CUT_EDGES))
-      fail($sformatf("test mode %0d: last drop taken at core edge %0d after ahb_hresetn fell, expected %0d",
-                     scan, last_taken, scan ? CUT_EDGES_SCAN : CUT_EDGES));
+    // the core may stop a cycle ahead of its settled ENABLE; test mode stops
+    // two edges ahead of functional mode either way
+    if (!scan)
+      cut_functional = last_taken;
+    if (!scan && (last_taken < CUT_EDGES - 1 || last_taken > CUT_EDGES))
+      fail($sformatf("test mode 0: last drop taken at core edge %0d after ahb_hresetn fell, expected %0d or %0d",
+                     last_taken, CUT_EDGES - 1, CUT_EDGES));
+    if (scan && last_taken != cut_functional - (CUT_EDGES - CUT_EDGES_SCAN))
+      fail($sformatf("test mode 1: last drop taken at core edge %0d after ahb_hresetn fell, expected %0d",
+                     last_taken, cut_functional - (CUT_EDGES - CUT_EDGES_SCAN)));
   endtask
 
   // a segment of pilots with test mode over the reads of its second sweep, which then sees the
@@ -1616,6 +1625,84 @@ module tb_bazarduzu_icic;
     stream_columns(symbol_first_column[following], column_total, symbol_first_word[following], word_total);
     settle_and_check_quiet(500);
     check_case_counts(~(STATUS_DROP | STATUS_EARLY));
+    enable_fall_race(following);
+  endtask
+
+  // a CTRL write clears ENABLE while the first column of a symbol is offered,
+  // the offer starting at each core edge across the crossing in turn; the
+  // column is either refused or starts a symbol that runs to its end
+  task automatic enable_fall_race(input int s);
+    int first;
+    int lead;
+    int taken_before;
+    int taken;
+    int processed;
+    int refused;
+    first = symbol_first_column[s];
+    processed = 0;
+    refused = 0;
+    for (int round = 0; round < 60; round++) begin
+      configure(symbol_set[s], 1'b1);
+      lead = round % 10;
+      taken_before = accepted_total;
+      wait_fabric_slot();
+      fork
+        begin
+          ahb_acquire_now();
+          op_clear();
+          op_write_reg(REG_CTRL, 32'd0);
+          ahb_context = "ENABLE cleared against a symbol start";
+          ahb_run();
+          ahb_release();
+        end
+        begin
+          repeat (lead)
+            wait_core_slot();
+          in_data = columns[first][213:0];
+          offered_column = -2;
+          in_valid = 1'b1;
+          for (int edge_count = 0; edge_count < 60; edge_count++) begin
+            @(posedge core_clk);
+            if (in_ready)
+              break;
+            #(SKEW_NS);
+          end
+          #(SKEW_NS);
+          park();
+        end
+      join
+      taken = accepted_total - taken_before;
+      if (taken == 0) begin
+        refused++;
+        continue;
+      end
+
+      // a symbol in progress takes its next column at once
+      in_data = columns[first + 1][213:0];
+      offered_column = -2;
+      in_valid = 1'b1;
+      for (int edge_count = 0; edge_count < 8; edge_count++) begin
+        @(posedge core_clk);
+        if (in_ready)
+          break;
+        #(SKEW_NS);
+      end
+      #(SKEW_NS);
+      park();
+      if (accepted_total - taken_before != 2) begin
+        fail($sformatf("ENABLE race %0d, offer %0d core edges after the write began: the first column of a symbol was taken but no symbol started",
+                       round, lead));
+        continue;
+      end
+      processed++;
+      stream_columns(first + 2, first + symbol_columns[s], symbol_first_word[s], symbol_first_word[s] + symbol_words[s]);
+      settle_and_check_quiet(100);
+    end
+    $display("ENABLE races: %0d symbols processed, %0d first columns refused", processed, refused);
+    if (processed == 0 || refused == 0)
+      fail("ENABLE races: the offers did not span the crossing");
+    cfg_loaded_set = -1;
+    check_counts(drop_total, early_total, completed_total + processed, 32'd0, 32'd0, "after the ENABLE races");
   endtask
 
   task automatic test_reset_both();
