@@ -318,7 +318,8 @@ grade.
 ``core_rst_n`` may be asserted at any time and is released through the
 block's own synchronizer, which drives a buffer tree of 5 levels to the
 core's registers. ``ahb_hresetn`` must be released synchronously to
-``fabric_clk``, as AHB requires. Each must stay low for at least 80 ns.
+``fabric_clk``, as AHB requires. Each must stay low for at least 80 ns,
+and ``ahb_hresetn`` alone also for at least two ``core_clk`` cycles.
 
 Port budgets
 ------------

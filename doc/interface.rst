@@ -87,18 +87,18 @@ AHB-Lite transfers are zero-wait: ``ahb_hreadyout`` is always 1 and
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. Every access is treated as a
 32-bit word access: ``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored. A write
 takes effect at the end of its data phase, so a read in the next transfer
-returns the written value. Addresses outside the map read 0 and ignore
-writes.
+returns the written value. Addresses outside the map, and bits outside a
+register's fields, read 0 and ignore writes.
 
 ======= ============== ====== =========== ======================================================================
 offset  register       type   reset       fields
 ======= ============== ====== =========== ======================================================================
 0x000   ID             RO     0x1C1C0100  block identifier
 0x004   CTRL           RW     0           [0] ENABLE
-0x008   STATUS         mixed  0           [0] BUSY (RO), [1] CORE_RESET (RO), [8] DROP (W1C), [9] EARLY (W1C)
-0x00C   SEG_LEN        RW     432         [8:0], written values clamped to 16 .. 511
-0x010   SEG_LAST_LEN   RW     433         [9:0], written values clamped to 16 .. 512
-0x014   SEG_COUNT      RW     13          [3:0], written values clamped to 1 .. 15
+0x008   STATUS         mixed  0x2         [0] BUSY (RO), [1] CORE_RESET (RO), [8] DROP (W1C), [9] EARLY (W1C)
+0x00C   SEG_LEN        RW     432         [8:0], the written 32-bit value, as unsigned, is clamped to 16 .. 511
+0x010   SEG_LAST_LEN   RW     433         [9:0], the written 32-bit value, as unsigned, is clamped to 16 .. 512
+0x014   SEG_COUNT      RW     13          [3:0], the written 32-bit value, as unsigned, is clamped to 1 .. 15
 0x018   DROP_COUNT     RO     0           [15:0] dropped columns, saturating
 0x01C   EARLY_COUNT    RO     0           [15:0] abandoned symbols, saturating
 0x020   SYMBOL_COUNT   RO     0           [15:0] symbols whose last word was taken, wrapping
@@ -109,12 +109,31 @@ SEG_LEN, SEG_LAST_LEN and SEG_COUNT can be written only
 while ENABLE is 0;
 a write while ENABLE is 1 is ignored. A write of CTRL that clears ENABLE
 and a write of a configuration register in the next transfer both take
-effect.
+effect. The core copies the configuration registers only when it sees
+ENABLE rise, so ENABLE must stay 0 for at least two ``core_clk`` cycles for
+new settings to be copied. At a core clock slower than ``fabric_clk``, a
+clear, a configuration write and a set of ENABLE in consecutive transfers
+leave it 0 for less than that, and the core can then keep its old settings.
 
 BUSY is 1 from the first column of a symbol until its last word is taken.
-CORE_RESET is 1 while the fabric sees the core in reset. DROP and EARLY are
-set when a snapshot of the core's counts shows DROP_COUNT or EARLY_COUNT
-higher than the snapshot before. Writing 1 clears them; a set and a clear in
-the same cycle leave the bit set. The snapshot is renewed continuously, about
-every 200 ns, so a count or status read lags the core by at most 400 ns.
-After a core reset the counts read 0 and no sticky bit is set by the reset.
+CORE_RESET is 1 while the fabric sees the core in reset. It also reads 1
+from a fabric reset until the fabric sees the core running, two fabric cycles
+after ``ahb_hresetn`` rises, so a read of STATUS whose address phase falls in
+the first cycle after a fabric reset returns 0x2. DROP and EARLY are set when
+a snapshot of the core's counts shows DROP_COUNT or EARLY_COUNT higher than
+the snapshot before. Writing 1 clears them; a set and a clear in the same
+cycle leave the bit set.
+
+The snapshot is renewed continuously, every 6 to 8 ``core_clk`` cycles plus
+6 to 8 ``fabric_clk`` cycles, and the fabric copies it 3 to 4 fabric cycles
+after it is taken. Measured at the start of the read's data phase, a count
+or status read therefore lags the core by at most 10 core cycles plus 12
+fabric cycles. At 50 MHz and either grade's rated core clock that is a
+snapshot about every 200 ns and a lag of at most 400 ns.
+
+When the fabric sees a core reset, CORE_RESET rises and BUSY and the three
+counts are cleared one fabric cycle later, so they read 0 while CORE_RESET
+is 1 except in that first cycle. After a core reset the counts read 0 and no
+sticky bit is set by the reset. The counts live in the core and survive a
+fabric reset, so after ``ahb_hresetn`` alone BUSY and the counts read 0 until
+the first snapshot, which sets no sticky bit.

@@ -184,8 +184,9 @@ edge at which ``in_valid`` and ``in_ready`` are both high.
   high ``in_valid`` seen at a clock edge opens the clocks at that edge, when
   CTRL.ENABLE (as seen by the core) is 1, and ``in_ready`` rises at the next
   edge, so the first column is taken two edges after ``in_valid`` is seen.
-* After ENABLE rises, columns before the first with ``sym_start`` are
-  accepted and dropped, and each is counted in DROP_COUNT.
+* After ENABLE rises with no symbol in progress, columns before the first
+  with ``sym_start`` are accepted and dropped, and each is counted in
+  DROP_COUNT.
 * A column expected to start a symbol that lacks ``sym_start`` is accepted,
   dropped and counted, and the core waits for the next ``sym_start``.
 * A ``sym_start`` that arrives on any other column of a symbol abandons the
@@ -202,7 +203,10 @@ edge at which ``in_valid`` and ``in_ready`` are both high.
 * The segment parity toggles when a segment's first column is accepted, so a
   segment abandoned before any column leaves it unchanged.
 * ``in_ready`` is held low while two symbols are unfinished at the output, so
-  that back-to-back early starts cannot queue zero fills without bound.
+  that back-to-back early starts cannot queue zero fills without bound. A
+  symbol is unfinished from the start of its last segment's second sweep, or
+  from its abandonment, until its last word is taken, so the symbol being
+  loaded does not count.
 
 Configuration
 -------------
@@ -314,24 +318,29 @@ synchronizer in the core domain. ``ahb_hresetn`` is released synchronously
 to ``fabric_clk`` by the system, is used directly in the fabric domain and
 is timed by recovery and removal.
 
-======================= ====================================== ==============
+======================= ====================================== =====================
 reset                   effect                                  minimum low
-======================= ====================================== ==============
+======================= ====================================== =====================
 core_rst_n alone        drops the symbol in progress, the       80 ns
                         pipeline and the output memories'
                         contents; counts return to 0; the
                         registers keep their values
-ahb_hresetn alone       registers return to their defaults,     80 ns
-                        so ENABLE is 0; the core finishes
-                        the symbol in progress and stops
+ahb_hresetn alone       registers return to their defaults,     80 ns, or two
+                        so ENABLE is 0; the core finishes       ``core_clk`` cycles
+                        the symbol in progress and stops        if that is longer
 both                    every register and count at reset       80 ns
-======================= ====================================== ==============
+======================= ====================================== =====================
 
-80 ns is four fabric cycles. It covers the fabric's two-flop view of the
-core reset and the core's view of the fabric reset, and ten core cycles for
-the core's reset synchronizer and handshake flops. No port accepts a
-transfer while the logic behind it is in reset: ``in_ready`` and
-``out_valid`` are low, and AHB transfers are ignored.
+Every flop with a reset is cleared asynchronously, so neither reset needs a
+clock edge while it is low. The minimum lets the other domain see the reset,
+since each side's two-flop view of the other's reset must sample it low on
+an edge of its own clock. A core reset must span one fabric cycle, and 80 ns
+spans four. A fabric reset is sampled on ``core_clk``, which may run at any
+clock up to the rated one, hence the two core cycles for ``ahb_hresetn``
+alone. When both resets are low together, each side's view of the other is
+cleared by its own reset. No port accepts a transfer while the logic behind
+it is in reset: ``in_ready`` and ``out_valid`` are low, and AHB transfers
+are ignored.
 
 Clock gating
 ------------
