@@ -201,22 +201,25 @@ proc reset_roots {} {
 }
 
 # buffers and loads below a reset net
+# Timing-driven placement may put a pair of inverters on a reset net; the
+# pair counts as buffers, and a load below an odd number is refused.
 proc reset_cone {net} {
   set buffers {}
   set sinks {}
-  set front [list $net]
+  set front [list [list $net 0]]
   while {[llength $front]} {
-    set front [lassign $front net]
+    set front [lassign $front item]
+    lassign $item net inverted
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_inv_} $master]} {
-        error "reset: inverter [$inst getName] below [$net getName]"
-      }
-      if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+      set inverter [regexp {^sg13g2_inv_} $master]
+      if {$inverter || [regexp {^sg13g2_(buf_|dlygate)} $master]} {
         lappend buffers $inst
-        lappend front [[$inst getFirstOutput] getNet]
+        lappend front [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ $inverter}]]
+      } elseif {$inverted} {
+        error "reset: [$inst getName] below an odd number of inverters on [$net getName]"
       } else {
         lappend sinks $iterm
       }
