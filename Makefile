@@ -312,6 +312,30 @@ own_compact: $(COMPACT_DIR)/own/cases.done
 	  $(MAKE) --no-print-directory $$check $(COMPACT_OWN) || failed=1; \
 	done; exit $$failed
 
+# delivered constraints of the seven databases
+# Each hand-off SDC is read by a fresh timer with the sign-off's
+# installation covered, and must give again the port slacks that the
+# hand-off session found under the project's own constraints.
+SDC_READ_DIRS := $(PNR_DIR) $(METAL_PNR_DIR) $(ECO_PNR_DIR) $(GRADE_PNR_DIR) $(GRADE_METAL_PNR_DIR) $(GRADE_ECO_PNR_DIR) \
+  $(COMPACT_PNR_DIR)
+SDC_READ_LIBS_slow := $(call own_libs,slow_1p08V_125C,slow_1p08V_125C)
+SDC_READ_LIBS_fast := $(call own_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+.PHONY: own_sdc_read
+own_sdc_read:
+	@mkdir -p build/own/sdc_read
+	failed=0; for folder in $(SDC_READ_DIRS); do \
+	  view=$$(basename $$(ls $$folder/handoff/*.lef) .lef) || { failed=1; continue; }; \
+	  for corner in slow fast; do \
+	    libs="$(SDC_READ_LIBS_slow)"; [ $$corner = fast ] && libs="$(SDC_READ_LIBS_fast)"; \
+	    for mode in func shift; do \
+	      suffix=""; [ $$mode = shift ] && suffix=_shift; \
+	      python3 scripts/sdc_read.py --sdc $$folder/handoff/$$view$${suffix}_$$corner.sdc --netlist $$folder/handoff/$$view.v \
+	        --spef $$folder/handoff/$${view}_$$corner.spef --lib $$libs --slacks $$folder/handoff_sdc_$${mode}_$$corner.slacks \
+	        --log build/own/sdc_read/$$(echo $$folder | tr / _)_$${mode}_$$corner.log || failed=1; \
+	    done; \
+	  done; \
+	done; exit $$failed
+
 # sign-off of the seven databases, then the own checks of each on its parasitics
 # every step runs, so that each miss is printed, and the target fails if
 # any of them failed; SIGNOFF_FLAGS may add --record or --release
@@ -333,4 +357,5 @@ signoff: all
 	$(MAKE) --no-print-directory own_grade_metal GRADE_METAL_PARASITICS=$(SIGNOFF_DIR)_140_metal/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_grade_eco GRADE_ECO_PARASITICS=$(SIGNOFF_DIR)_140_eco/parasitics || failed=1; \
 	$(MAKE) --no-print-directory own_compact COMPACT_SIGNOFF_DIR=$(SIGNOFF_DIR)_compact || failed=1; \
+	$(MAKE) --no-print-directory own_sdc_read || failed=1; \
 	exit $$failed

@@ -24,7 +24,6 @@ foreach line [split [read $source_sdc] "\n"] {
 }
 close $source_sdc
 close $copy_sdc
-set delivered_sdc $sdc_file
 set sdc_file $view_sdc
 load_stage 5_final 1
 
@@ -125,16 +124,11 @@ foreach line [lrange $lines 1 $unannotated] {
 }
 write_timing_model -library_name ${view_name}_$corner $handoff_dir/${view_name}_$corner.lib
 
-# abstract, netlist and constraints, once
+# abstract, netlist and layout, once
+# each corner's constraints follow in sessions of their own
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$view_name.lef
   write_verilog -remove_cells $fill_cells $handoff_dir/$view_name.v
-  if {$view_name eq $design_name} {
-    file copy -force $delivered_sdc $shift_sdc_file $handoff_dir
-  } else {
-    file copy -force $delivered_sdc $handoff_dir/$view_name.sdc
-    file copy -force $shift_sdc_file $handoff_dir/${view_name}_shift.sdc
-  }
   file copy -force $results_dir/[expr {$filled ? "6_fill.gds" : "5_final.gds"}] $handoff_dir/$view_name.gds
 }
 puts "handoff: $corner views in $handoff_dir"
