@@ -124,11 +124,16 @@ $(COMPACT_DIR)/power_sources.pass: $(COMPACT_PNR_DIR)/finish.done $(COMPACT_POWE
 $(eval $(call fill_stages,$(COMPACT_PNR),$(COMPACT_PNR_DIR),$(COMPACT_SHARED),FLOW_DERIVATIVE=compact PNR_DIR=$(COMPACT_PNR_DIR)))
 
 # hand-off views, one corner a session
-$(eval $(call content_stamp,$(COMPACT_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(COMPACT_SHARED) $(COMPACT_SDCS) $(COMPACT_PNR_DIR)/fill_parasitics.done,$(COMPACT_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(COMPACT_PNR_DIR)/fill_parasitics.done))
+COMPACT_HANDOFF_TIMER := $(subst $(PNR),$(HANDOFF_TIMER),$(COMPACT_PNR))
+$(eval $(call content_stamp,$(COMPACT_PNR_DIR)/handoff.sha256,$(HANDOFF_SCRIPTS) $(COMPACT_SHARED) $(COMPACT_SDCS) $(COMPACT_PNR_DIR)/fill_parasitics.done,$(COMPACT_PNR) $(COMPACT_HANDOFF_TIMER) $(HANDOFF_SCRIPTS) $(HANDOFF_CORNERS) $(HANDOFF_MODES),$(COMPACT_PNR_DIR)/fill_parasitics.done))
 
 $(COMPACT_PNR_DIR)/handoff.done: $(COMPACT_PNR_DIR)/handoff.sha256
 	rm -rf $@ $(COMPACT_PNR_DIR)/handoff
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(COMPACT_PNR) -log $(COMPACT_PNR_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(COMPACT_HANDOFF_TIMER) -log $(COMPACT_PNR_DIR)/handoff_sdc_$${mode}_$$corner.log \
+	      flow/handoff_sdc.tcl || exit 1; \
+	  done; \
 	done
 	cp $(COMPACT_PNR_DIR)/handoff.sha256 $@

@@ -100,13 +100,18 @@ $(2)/eq/eqcheck.pass: $(2)/eq/inputs.sha256
 # The layout script runs from inside the patched copy, so that it reads and
 # hands off the copy's constraints. The views go to the ECO layout's folder.
 $(1)_HANDOFF := cd $(2)/src && $(6) PNR_DIR=$(CURDIR)/$(2)/pnr $(PNR)
-$(call content_stamp,$(2)/pnr/handoff.sha256,flow/handoff.tcl $(PNR_SHARED) $(2)/pnr/eco.done $(addprefix $(2)/src/,constraints/$(5) constraints/bazarduzu_icic_shift.sdc),$$($(1)_HANDOFF) flow/handoff.tcl $(HANDOFF_CORNERS),$(2)/pnr/eco.done)
+$(1)_HANDOFF_TIMER := cd $(2)/src && $(6) PNR_DIR=$(CURDIR)/$(2)/pnr $(HANDOFF_TIMER)
+$(call content_stamp,$(2)/pnr/handoff.sha256,$(HANDOFF_SCRIPTS) $(PNR_SHARED) $(2)/pnr/eco.done $(addprefix $(2)/src/,constraints/$(5) constraints/bazarduzu_icic_shift.sdc),$$($(1)_HANDOFF) $$($(1)_HANDOFF_TIMER) $(HANDOFF_SCRIPTS) $(HANDOFF_CORNERS) $(HANDOFF_MODES),$(2)/pnr/eco.done)
 
 $(2)/pnr/handoff.done: $(2)/pnr/handoff.sha256
 	rm -rf $$@ $(2)/pnr/handoff
 	for corner in $(HANDOFF_CORNERS); do \
 	  (export HANDOFF_CORNER=$$$$corner; $$($(1)_HANDOFF) -log $(CURDIR)/$(2)/pnr/handoff_$$$$corner.log \
 	    $(CURDIR)/flow/handoff.tcl) || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    (export HANDOFF_CORNER=$$$$corner HANDOFF_MODE=$$$$mode; $$($(1)_HANDOFF_TIMER) \
+	      -log $(CURDIR)/$(2)/pnr/handoff_sdc_$$$${mode}_$$$$corner.log $(CURDIR)/flow/handoff_sdc.tcl) || exit 1; \
+	  done; \
 	done
 	cp $$< $$@
 endef

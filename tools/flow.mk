@@ -82,12 +82,21 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
 # hand-off views, one corner a session
 HANDOFF_CORNERS := slow fast
-$(eval $(call content_stamp,$(PNR_DIR)/handoff.sha256,flow/handoff.tcl $(PNR_SHARED) $(SDC) $(PNR_DIR)/fill_parasitics.done,$(PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(PNR_DIR)/fill_parasitics.done))
+# each corner's constraints of each mode come from OpenROAD's timer, which
+# reads the sign-off's helper for the port budgets as the project does
+HANDOFF_MODES := func shift
+HANDOFF_TIMER := openroad -no_init -no_splash -exit -threads $(THREADS)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_sdc.tcl
+$(eval $(call content_stamp,$(PNR_DIR)/handoff.sha256,$(HANDOFF_SCRIPTS) $(PNR_SHARED) $(SDC) $(PNR_DIR)/fill_parasitics.done,$(PNR) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS) $(HANDOFF_CORNERS) $(HANDOFF_MODES),$(PNR_DIR)/fill_parasitics.done))
 
 $(PNR_DIR)/handoff.done: $(PNR_DIR)/handoff.sha256
-	rm -f $@
+	rm -rf $@ $(PNR_DIR)/handoff
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(PNR) -log $(PNR_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_TIMER) -log $(PNR_DIR)/handoff_sdc_$${mode}_$$corner.log \
+	      flow/handoff_sdc.tcl || exit 1; \
+	  done; \
 	done
 	cp $(PNR_DIR)/handoff.sha256 $@
 

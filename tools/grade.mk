@@ -81,11 +81,16 @@ $(GRADE_PNR_DIR)/check_place.done: $(GRADE_PNR_DIR)/check_place.sha256
 $(eval $(call fill_stages,$(GRADE_PNR),$(GRADE_PNR_DIR),$(GRADE_SHARED),FLOW_GRADE=$(GRADE) PNR_DIR=$(GRADE_PNR_DIR)))
 
 # hand-off views, one corner a session
-$(eval $(call content_stamp,$(GRADE_PNR_DIR)/handoff.sha256,flow/handoff.tcl $(GRADE_SHARED) $(GRADE_SDCS) $(GRADE_PNR_DIR)/fill_parasitics.done,$(GRADE_PNR) flow/handoff.tcl $(HANDOFF_CORNERS),$(GRADE_PNR_DIR)/fill_parasitics.done))
+GRADE_HANDOFF_TIMER := $(subst $(PNR),$(HANDOFF_TIMER),$(GRADE_PNR))
+$(eval $(call content_stamp,$(GRADE_PNR_DIR)/handoff.sha256,$(HANDOFF_SCRIPTS) $(GRADE_SHARED) $(GRADE_SDCS) $(GRADE_PNR_DIR)/fill_parasitics.done,$(GRADE_PNR) $(GRADE_HANDOFF_TIMER) $(HANDOFF_SCRIPTS) $(HANDOFF_CORNERS) $(HANDOFF_MODES),$(GRADE_PNR_DIR)/fill_parasitics.done))
 
 $(GRADE_PNR_DIR)/handoff.done: $(GRADE_PNR_DIR)/handoff.sha256
-	rm -f $@
+	rm -rf $@ $(GRADE_PNR_DIR)/handoff
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(GRADE_PNR) -log $(GRADE_PNR_DIR)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(GRADE_HANDOFF_TIMER) -log $(GRADE_PNR_DIR)/handoff_sdc_$${mode}_$$corner.log \
+	      flow/handoff_sdc.tcl || exit 1; \
+	  done; \
 	done
 	cp $(GRADE_PNR_DIR)/handoff.sha256 $@
