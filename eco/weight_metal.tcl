@@ -273,11 +273,56 @@ proc is_free_spare {inst} {
 
 set used_spares [dict create]
 
+# spares whose output pin lies under or beside another net's Metal2 wire
+# The held wiring cannot make way, so the router may find no access to
+# such a pin. Pins are looked up in 20 um buckets, with the Metal2 spacing
+# around each.
+proc covered_spares {} {
+  set bucket [ord::microns_to_dbu 20]
+  set margin [ord::microns_to_dbu 0.21]
+  set pins [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      set item [list [$inst getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      dict lappend pins [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $item
+    }
+  }
+  set covered [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal2"} continue
+      for {set bx [expr {[$shape xMin] / $bucket - 1}]} {$bx <= [$shape xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$shape yMin] / $bucket - 1}]} {$by <= [$shape yMax] / $bucket} {incr by} {
+          if {![dict exists $pins [list $bx $by]]} continue
+          foreach item [dict get $pins [list $bx $by]] {
+            lassign $item name x0 y0 x1 y1
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+              dict set covered $name 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return $covered
+}
+set covered [covered_spares]
+puts "metal: [dict size $covered] spares have an output under Metal2 wire"
+
 proc take_spare {pattern x y} {
   set best ""
   foreach inst [$::block getInsts] {
     if {![string match $pattern [master_of $inst]] || [dict exists $::used_spares [$inst getName]]} continue
-    if {![is_free_spare $inst]} continue
+    if {![is_free_spare $inst] || [dict exists $::covered [$inst getName]]} continue
     lassign [center $inst] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
@@ -317,7 +362,9 @@ proc nearest_with_room {nets inst what} {
 
 # weight cone of the base
 # Each bit of word[31:24] is an a21oi: A1 from the nor2 of W[16] and W[17],
-# A2 from an inverter of W[8+i], B1 from final_zero.
+# A2 from an inverter of W[8+i], B1 from final_zero. Repair may fold a bit
+# into a nor2 of final_zero and a nor3 of W[16], W[17] and W[8+i]; that
+# nor3 then takes the new weight bit and the saturation term itself.
 set divisor u_output_unit.divisor
 
 # names as the DEF gives them, with escaped brackets
@@ -329,11 +376,33 @@ proc divisor_net {stage bit} {
   find_net "$::divisor\[$stage\]\[$bit\]"
 }
 
+# input pin of a gate on a net, or an error
+proc pin_on {inst net} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && ![$iterm isSpecial] && [$iterm getNet] eq $net} {
+      lappend found [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal: [$inst getName] has [llength $found] inputs on [$net getName]"
+  }
+  lindex $found 0
+}
+
 set saturation ""
-set inverters {}
+set zero_root ""
+set weight_pins {}
+set saturation_pins {}
+set folded {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set word [find_inst "u_output_unit.word\[[expr {24 + $bit}]\]\$_DFF_PP0_"]
   set gate [driver_inst [pin_net $word D]]
+  set weight_net [divisor_net 11 [expr {8 + $bit}]]
+  if {[string match sg13g2_nor2_* [master_of $gate]]} {
+    lappend folded $bit
+    continue
+  }
   expect_master $gate sg13g2_a21oi_*
   # repair may have buffered the saturation term on its way to the gates
   lassign [tree_root [pin_net $gate A1]] saturation_net inverted
@@ -346,17 +415,56 @@ for {set bit 0} {$bit < 8} {incr bit} {
   } elseif {$nor ne $saturation} {
     error "metal: word bit $bit has its own saturation gate"
   }
+  set zero [tree_root [pin_net $gate B1]]
+  if {$zero_root eq ""} {
+    set zero_root $zero
+  } elseif {$zero ne $zero_root} {
+    error "metal: word bit $bit takes another final_zero term"
+  }
   set inverter [driver_inst [pin_net $gate A2]]
   expect_master $inverter sg13g2_inv_*
-  if {[pin_net $inverter A] ne [divisor_net 11 [expr {8 + $bit}]] || [load_count [pin_net $inverter Y]] != 1} {
+  if {[pin_net $inverter A] ne $weight_net || [load_count [pin_net $inverter Y]] != 1} {
     error "metal: [$inverter getName] is not the lone inverter of W\[[expr {8 + $bit}]\]"
   }
-  lappend inverters $inverter
+  dict set weight_pins $bit [list $inverter A]
+}
+if {$saturation eq ""} {
+  error "metal: no bit of the weight has the a21oi form"
 }
 expect_master $saturation sg13g2_nor2_*
 set high_bits [lsort [list [[pin_net $saturation A] getName] [[pin_net $saturation B] getName]]]
 if {$high_bits ne [lsort [list [[divisor_net 11 16] getName] [[divisor_net 11 17] getName]]]} {
   error "metal: [$saturation getName] is not the nor of W\[16\] and W\[17\]"
+}
+
+# folded bits: the nor2's other input must be the same final_zero term
+foreach bit $folded {
+  set word [find_inst "u_output_unit.word\[[expr {24 + $bit}]\]\$_DFF_PP0_"]
+  set gate [driver_inst [pin_net $word D]]
+  set weight_net [divisor_net 11 [expr {8 + $bit}]]
+  set nor3 ""
+  set other ""
+  foreach pin {A B} {
+    set input [driver_inst [pin_net $gate $pin]]
+    if {[string match sg13g2_nor3_* [master_of $input]] && $nor3 eq ""} {
+      set nor3 $input
+    } else {
+      set other [pin_net $gate $pin]
+    }
+  }
+  if {$nor3 eq "" || [load_count [pin_net $nor3 Y]] != 1} {
+    error "metal: word bit $bit is a nor2 without a lone nor3 of its weight"
+  }
+  if {[tree_root $other] ne $zero_root} {
+    error "metal: word bit $bit takes another final_zero term"
+  }
+  set inputs [lsort [lmap pin {A B C} {[pin_net $nor3 $pin] getName}]]
+  if {$inputs ne [lsort [list [[divisor_net 11 16] getName] [[divisor_net 11 17] getName] [$weight_net getName]]]} {
+    error "metal: [$nor3 getName] is not the nor of W\[16\], W\[17\] and W\[[expr {8 + $bit}]\]"
+  }
+  puts "metal: word bit $bit folds its weight and saturation into [$nor3 getName]"
+  dict set weight_pins $bit [list $nor3 [pin_on $nor3 $weight_net]]
+  lappend saturation_pins [list $nor3 [pin_on $nor3 [divisor_net 11 16]]]
 }
 if {[$block findInst "$divisor\[11\]\[7\]\$_DFF_PP0_"] ne "NULL"} {
   error "metal: the base already has W\[7\]"
@@ -374,7 +482,7 @@ if {[info exists ::env(METAL_SYNTH)]} {
 
 # new register W[7] from a spare scan flop
 set previous_stage [find_inst "$divisor\[10\]\[7\]\$_DFF_PP0_"]
-lassign [mean_place [list $previous_stage [lindex $inverters 0]]] x y
+lassign [mean_place [list $previous_stage [lindex [dict get $weight_pins 0] 0]]] x y
 set flop [take_spare sg13g2_sdfrbp_1 $x $y]
 set spare_name [$flop getName]
 $flop rename [escaped "$divisor\[11\]\[7\]\$_DFF_PP0_"]
@@ -481,10 +589,10 @@ puts "metal: scan link [$link_net getName] -> [$successor getName] now passes [$
 move_pin $flop SCD $link_net
 move_pin $successor SCD $w7
 
-# weight: each inverter takes the divisor bit below its own
-move_pin [lindex $inverters 0] A $w7
+# weight: each bit takes the divisor bit below its own
+move_pin {*}[dict get $weight_pins 0] $w7
 for {set bit 1} {$bit < 8} {incr bit} {
-  move_pin [lindex $inverters $bit] A [divisor_net 11 [expr {7 + $bit}]]
+  move_pin {*}[dict get $weight_pins $bit] [divisor_net 11 [expr {7 + $bit}]]
 }
 
 # saturation from W[15] up: the nor2 takes W[15] | W[16] in place of W[16],
@@ -499,6 +607,9 @@ move_pin $mux A0 $w16
 move_pin $mux A1 $w15
 move_pin $mux S $w15
 move_pin $saturation $saturation_pin $high
+foreach item $saturation_pins {
+  move_pin {*}$item $high
+}
 
 # identifier: read data bit 0 also rises on a read of the ID
 # Bits 18 to 20 and 26 to 28 are ones of the ID alone, so the net that they
@@ -647,7 +758,8 @@ puts $channel "keep = \[\"ports\", \"placement\", \"base_layers\", \"pins\", \"p
 puts $channel "layers = \[[join [lmap layer {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1} {format {"%s"} $layer}] {, }]\]"
 puts $channel "except = \[\"$spare_name\"\]"
 puts $channel "reason = \"the spare scan flop $spare_name of the start is renamed $register_name, the register that the new\
-  weight needs, and keeps its place and master; the spare is the free one nearest to its logic in this placement\""
+  weight needs, and keeps its place and master; the spare is the free one nearest to its logic in this placement\
+  whose output pin no other net's Metal2 wire covers\""
 close $channel
 
 set channel [open $results_dir/metal_changes.txt w]
