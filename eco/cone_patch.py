@@ -14,7 +14,7 @@ SCAN_MAP = {
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
 SKIPPED_PORTS = re.compile(r"^scan_(in|out|en)\b")
-WORDS = 512
+WORDS = 1024
 MARGIN = 16
 
 
@@ -192,21 +192,31 @@ class Netlist:
         return result
 
 
+# Half the words lean each source its own way: mostly 0, mostly 1 or even.
+# In the other half each word's kind is shared by every source, so that
+# many sources lean the same way together and wide conditions, such as an
+# 18-bit sum at zero, occur; every source still draws its own bits.
+HALF = WORDS // 2
+SHARED_KINDS = np.random.default_rng(1).integers(0, 5, size=WORDS - HALF)
+
+
 def random_word(key):
-    # the same patterns for the same source in both netlists; each word of each
-    # source is mostly 0, mostly 1 or even, so that wide gates change too
+    # the same patterns for the same source in both netlists
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     generator = np.random.default_rng(seed)
 
     def draw():
         return np.frombuffer(generator.bytes(8 * WORDS), dtype=np.uint64).copy()
 
-    value = draw()
+    even = draw()
     sparse = draw() & draw() & draw()
     dense = draw() | draw() | draw()
-    bias = generator.integers(0, 3, size=WORDS)
-    value[bias == 0] = sparse[bias == 0]
-    value[bias == 1] = dense[bias == 1]
+    rare = sparse & draw() & draw() & draw()
+    common = dense | draw() | draw() | draw()
+    kinds = np.concatenate([generator.integers(1, 4, size=HALF), SHARED_KINDS])
+    value = even
+    for kind, words in ((0, rare), (1, sparse), (3, dense), (4, common)):
+        value[kinds == kind] = words[kinds == kind]
     return value
 
 
