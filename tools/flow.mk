@@ -60,7 +60,7 @@ $(eval $(call equivalence,$(SYNTH_NETLIST),$(EQ_DIR)))
 # build/pnr; shared flow files count as inputs of every stage.
 PNR_DIR := build/pnr
 PNR_STAGES := floorplan place cts route finish
-PNR_SHARED = $(filter-out $(PNR_STAGES:%=flow/%.tcl) flow/grade_%.tcl flow/compact.tcl flow/handoff.tcl flow/fill.tcl flow/fill_parasitics.tcl,$(wildcard flow/*))
+PNR_SHARED = $(filter-out $(PNR_STAGES:%=flow/%.tcl) flow/grade_%.tcl flow/compact.tcl flow/handoff.tcl flow/handoff_sdc.tcl flow/fill.tcl flow/fill_parasitics.tcl,$(wildcard flow/*))
 export PNR_DIR SYNTH_NETLIST THREADS
 
 pnr_input_floorplan := $(SYNTH_NETLIST) $(SDC)
