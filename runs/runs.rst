@@ -528,6 +528,96 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - TM2.c
      - SIGNOFF FAIL, as expected: TopMetal2 is the chip's
+   * - bench_enable_117, bench_enable_140
+     - 68ea20b
+     - none
+     - bench of the locked testbench at 8.547 and 7.142 ns
+     -  
+     -  
+     -  
+     -  
+     -  
+     - 16 of 16 runs pass at each clock; reset_fabric (seed 4) failed on the old sequencer
+   * - signoff_enable_base
+     - 68ea20b
+     - 7bdb751
+     - whole sign-off of the filled GDS
+     - +0.808
+     - 0.00
+     - +0.126
+     - 1,518 edges over the derated capacity
+     - 0
+     - SIGNOFF PASS (29); own checks pass; 52.39%
+   * - signoff_enable_metal
+     - 68ea20b and the weight patch
+     - 7bdb751
+     - whole sign-off
+     - +0.808
+     - 0.00
+     - +0.125
+     -  
+     - 0
+     - SIGNOFF PASS (30); own checks pass; 52.39%
+   * - signoff_enable_eco
+     - 68ea20b and both patches
+     - 7bdb751
+     - whole sign-off
+     - +0.806
+     - 0.00
+     - +0.127
+     -  
+     - 0
+     - SIGNOFF PASS (30); own checks pass; 52.45%
+   * - signoff_enable_grade
+     - 68ea20b
+     - 7bdb751
+     - whole sign-off of the filled GDS
+     - +0.426
+     - 0.00
+     - +0.133
+     -  
+     - 0
+     - SIGNOFF PASS (29); own checks pass; 52.71%
+   * - signoff_enable_grade_metal
+     - 68ea20b and the weight patch
+     - 7bdb751
+     - whole sign-off
+     - +0.426
+     - 0.00
+     - +0.134
+     -  
+     - 0
+     - SIGNOFF PASS (30); own checks pass; 52.71%
+   * - signoff_enable_grade_eco
+     - 68ea20b and the three patches
+     - 7bdb751
+     - whole sign-off
+     - +0.426
+     - 0.00
+     - +0.134
+     -  
+     - 0
+     - SIGNOFF PASS (30); own checks pass; 52.78%
+   * - signoff_enable_compact
+     - 68ea20b and both patches
+     - 7bdb751
+     - whole sign-off of the filled GDS
+     - +1.012
+     - 0.00
+     - +0.129
+     - 1,721 edges over the derated capacity
+     - 0
+     - SIGNOFF PASS (29); own checks pass; 59.90%
+   * - sdc_read_enable
+     - 68ea20b
+     - 7bdb751
+     - read of the 28 delivered SDCs without the sign-off installation
+     -  
+     -  
+     -  
+     -  
+     -  
+     - 28 of 28 pass, slacks equal within 1 ps; the project's own SDC fails
 
 Records:
 
@@ -552,3 +642,4 @@ Records:
 * Compact derivative at 60% utilization
 * Release run of 1.4
 * Fill of the bases and the compact derivative
+* Sequencer ENABLE correction and stand-alone hand-off constraints
