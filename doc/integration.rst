@@ -1,34 +1,34 @@
 Integration notes
 =================
 
-Bazarduzu-ICIC is delivered as a hard block in seven databases of release
-1.4. Six of them, in two speed grades of three stacked revisions each,
-share one outline, one set of pin places, the supply straps and the port
-budgets, so the chip takes any of those six in the same place. The
-seventh, the compact derivative, has the function of the 117 MHz
-decision-gate revision on an outline of its own, so the chip gives it a
-place of its own. This page gives what the chip needs beyond the ports and
-registers of the interface description.
+Bazarduzu-ICIC is delivered as a hard block in seven databases. Six of
+them, in two speed grades of three stacked revisions each, share one
+outline, one set of pin places, the supply straps and the port budgets, so
+the chip takes any of those six in the same place. The seventh, the compact
+derivative, has the function of the 117 MHz decision-gate revision on an
+outline of its own, so the chip gives it a place of its own. This page
+gives what the chip needs beyond the ports and registers of the interface
+description.
 
 Databases
 ---------
 
 Within a grade, each revision is made on the routed database of the one
-before it and keeps its cells in their places. The 140 MHz grade's base is
-laid out anew from the frozen RTL and stands beside the 117 MHz base; its
-two revisions are made from the same patches as the 117 MHz ones. The
-compact derivative is a new layout of the frozen RTL with the weight and
-decision-gate patches, at 60% utilization.
+before it, without the base's fill, and keeps its cells in their places.
+The 140 MHz grade's base is laid out anew from the same RTL and stands
+beside the 117 MHz base; its two revisions are made from the same patches
+as the 117 MHz ones. The compact derivative is a new layout of the RTL
+with the weight and decision-gate patches, at 60% utilization.
 
 ========== ============== ============ ======== ======================= ========================================== ==============================
 database   revision       ID           clock    die (um)                sign-off configuration                     views (``make handoff``)
 ========== ============== ============ ======== ======================= ========================================== ==============================
-117 MHz    base           0x1C1C0100   8.547 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic.toml``            ``build/pnr/handoff``
-117 MHz    weight         0x1C1C0101   8.547 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_metal.toml``      ``build/metal/pnr/handoff``
-117 MHz    decision gate  0x1C1C0102   8.547 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_eco.toml``        ``build/eco/pnr/handoff``
-140 MHz    base           0x1C1C0100   7.142 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_140.toml``        ``build/grade/pnr/handoff``
-140 MHz    weight         0x1C1C0101   7.142 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_140_metal.toml``  ``build/grade_metal/pnr/handoff``
-140 MHz    decision gate  0x1C1C0102   7.142 ns 1,889.28 x 2,649.78     ``signoff/bazarduzu_icic_140_eco.toml``    ``build/grade_eco/pnr/handoff``
+117 MHz    base           0x1C1C0100   8.547 ns 1,889.76 x 2,649.78     ``signoff/bazarduzu_icic.toml``            ``build/pnr/handoff``
+117 MHz    weight         0x1C1C0101   8.547 ns 1,889.76 x 2,649.78     ``signoff/bazarduzu_icic_metal.toml``      ``build/metal/pnr/handoff``
+117 MHz    decision gate  0x1C1C0102   8.547 ns 1,889.76 x 2,649.78     ``signoff/bazarduzu_icic_eco.toml``        ``build/eco/pnr/handoff``
+140 MHz    base           0x1C1C0100   7.142 ns 1,889.76 x 2,649.78     ``signoff/bazarduzu_icic_140.toml``        ``build/grade/pnr/handoff``
+140 MHz    weight         0x1C1C0101   7.142 ns 1,889.76 x 2,649.78     ``signoff/bazarduzu_icic_140_metal.toml``  ``build/grade_metal/pnr/handoff``
+140 MHz    decision gate  0x1C1C0102   7.142 ns 1,889.76 x 2,649.78     ``signoff/bazarduzu_icic_140_eco.toml``    ``build/grade_eco/pnr/handoff``
 compact    derivative     0x1C1C0102   8.547 ns 1,767.84 x 2,479.68     ``signoff/bazarduzu_icic_compact.toml``    ``build/compact/pnr/handoff``
 ========== ============== ============ ======== ======================= ========================================== ==============================
 
@@ -41,7 +41,7 @@ when it runs faster, up to 140 MHz. Either grade runs at any slower clock.
 ================= ============ ===========================================================
 revision          ID           made from, and what differs
 ================= ============ ===========================================================
-base              0x1C1C0100   the frozen RTL, laid out with spare cells;
+base              0x1C1C0100   the RTL, laid out with spare cells;
                                DECISION_GATE (0x024) is reserved and reads 0
 weight            0x1C1C0101   the routed base of its grade, by a change of Metal1 to
                                Metal3, Via1 and Via2 alone: the output word's weight
@@ -61,9 +61,10 @@ bits 23 to 0 are the same in all six. A channel power of 32,768 or more
 saturates the field in the weight and decision-gate revisions, where the
 base saturates at 65,536. The ID register tells the revisions apart.
 
-The 117 MHz decision-gate revision adds 200 instances to its weight
-revision and the 140 MHz one 214; each removes 28 gates that were left
-without loads and moves none. Their constraints come from their patched
+The 117 MHz decision-gate revision adds 189 instances to its weight
+revision and the 140 MHz one 216 (own checks ``own_enable_eco`` and
+``own_enable_grade_eco``). They remove 30 and 31 gates that were left
+without loads, and move none. Their constraints come from their patched
 copies and differ from their starts' only in the crossing of the new
 configuration registers, which are held data like the segment registers
 (the 140 MHz copy takes a second patch for its own constraints).
@@ -71,7 +72,7 @@ configuration registers, which are held data like the segment registers
 140 MHz grade
 -------------
 
-The grade is a drop-in for the base. Its die (1,889.28 x 2,649.78 um), every
+The grade is a drop-in for the base. Its die (1,889.76 x 2,649.78 um), every
 signal pin's layer, place and shape, and the TopMetal1 supply straps are the
 base's, which the project's own comparison of the two abstracts shows, and
 its function on every cycle is the base's, since both are built from the
@@ -82,9 +83,9 @@ hand-off folder. The base and its two revisions may be clocked at up to
 at any slower clock. A workload symbol takes 17,316 cycles, 123.7 us at
 140 MHz against 148.0 us at 117 MHz.
 
-The grade carries its own spare cells (105 clusters, 1,470 cells) and
-stays at 52.61% utilization, below the ceiling of 52.9%, which left room
-for its decision-gate revision within 52 +- 1%. Its weight and
+The grade carries its own spare cells (154 clusters, 2,156 cells) and
+stays at 52.71% utilization, below the ceiling of 52.9%, which leaves room
+for its decision-gate revision within 52 +- 1% (52.78%). Its weight and
 decision-gate revisions are made from the 117 MHz ones' patches, so each
 revision gives the same output on every cycle in either grade.
 
@@ -95,7 +96,7 @@ The compact derivative answers ID 0x1C1C0102 and does on every cycle what
 the 117 MHz decision-gate revision does, with DECISION_GATE read-write from
 reset, and it shares the module name ``bazarduzu_icic`` with both
 decision-gate revisions. Its die is 1,767.84 x 2,479.68 um
-(4,383,677 um2), 12.4% smaller than the other six's, so it cannot take
+(4,383,677 um2), 12.5% smaller than the other six's, so it cannot take
 their place, and their views cannot stand in for its own. Its view files
 are named ``bazarduzu_icic_compact`` (``bazarduzu_icic_compact.lef``,
 ``bazarduzu_icic_compact_slow.lib`` and so on), and the Liberty libraries
@@ -112,18 +113,18 @@ those of the central band move closer together:
 ============================= ====== ====================== ======================
 pins                          edge   y in the six (um)      y in the compact (um)
 ============================= ====== ====================== ======================
-``in_data[51:0]``             west   2,351.16 to 2,433.90   2,181.06 to 2,263.80
-``in_data[103:52]``           west   2,265.06 to 2,318.40   2,094.96 to 2,148.30
-common inputs                 west   894.18 to 2,011.38     859.74 to 1,845.90
+``in_data[51:0]``             west   2,351.16 to 2,432.64   2,181.06 to 2,262.54
+``in_data[103:52]``           west   2,270.94 to 2,313.78   2,100.84 to 2,143.68
+common pins                   west   893.34 to 1,774.92     858.90 to 1,637.16
 ``core_clk``                  west   1,334.76               1,248.66
-``in_data[155:104]``          west   336.42 to 378.00       336.42 to 378.00
-``in_data[207:156]``          west   213.78 to 298.62       213.78 to 298.62
+``in_data[155:104]``          west   315.42 to 373.80       315.42 to 373.80
+``in_data[207:156]``          west   219.66 to 288.96       219.66 to 288.96
 ``ahb_*``, ``fabric_clk``     east   1,576.26 to 2,049.18   1,491.00 to 1,879.08
-``out_*``                     east   1,296.12 to 1,362.48   1,210.86 to 1,277.64
-``test_mode``, ``scan_*``     east   600.60 to 1,073.52     600.60 to 988.26
+``out_*``                     east   1,301.58 to 1,362.48   1,216.32 to 1,277.22
+``test_mode``, ``scan_*``     east   601.02 to 1,073.52     601.02 to 988.26
 ============================= ====== ====================== ======================
 
-The common inputs are ``in_valid``, ``in_ready``, ``core_rst_n`` and
+The common pins are ``in_valid``, ``in_ready``, ``core_rst_n`` and
 ``in_data[213:208]``. The exact place of every pin is in the derivative's
 abstract.
 
@@ -131,9 +132,8 @@ Views
 -----
 
 ``make handoff`` writes the views of each database into the folder that
-the databases table names. The 140 MHz databases' functional SDC is
-``bazarduzu_icic_140.sdc``, and each revision's and the derivative's views
-come from their patched copies, so the decision-gate revisions and the
+the databases table names. Each revision's and the derivative's views come
+from their patched copies, so the decision-gate revisions and the
 derivative hand off constraints that hold the gate's configuration
 registers. Each 140 MHz abstract matches the 117 MHz base's in size, pins
 and supply pins, the derivative's matches its own outline and the base's
@@ -143,8 +143,8 @@ start's pins and outline (the sign-off's frozen check).
 ===================================== ============================================
 file (the derivative's in brackets)   contents
 ===================================== ============================================
-``bazarduzu_icic.gds``                layout with the kit's cell and SRAM views
-(``bazarduzu_icic_compact.gds``)
+``bazarduzu_icic.gds``                layout with the kit's cell and SRAM views,
+(``bazarduzu_icic_compact.gds``)      and the fill of the three filled databases
 ``bazarduzu_icic.lef``                abstract, every used layer blocked over the
                                       die, pins on their edges
 ``bazarduzu_icic_slow.lib``           timing view at 1.08 V, 125 C, timed from
@@ -152,23 +152,56 @@ file (the derivative's in brackets)   contents
 ``bazarduzu_icic_fast.lib``           timing view at 1.32 V, -40 C, timed from
                                       the fast SPEF
 ``bazarduzu_icic_slow.spef``          parasitics with the wire capacitance
-                                      scaled by 1.12
+                                      scaled by 1.12, the fill grounded in the
+                                      filled databases
 ``bazarduzu_icic_fast.spef``          parasitics with the wire capacitance
-                                      scaled by 0.88
-``bazarduzu_icic.v``                  netlist without fill cells
-``bazarduzu_icic.sdc``,               constraints of the functional and scan
-``bazarduzu_icic_shift.sdc``          shift modes
+                                      scaled by 0.88, without fill
+``bazarduzu_icic.v``                  netlist without fill and decap cells
+``bazarduzu_icic_slow.sdc``,          constraints of the functional mode, one
+``bazarduzu_icic_fast.sdc``           file for each corner
+``bazarduzu_icic_shift_slow.sdc``,    constraints of the scan shift mode, one
+``bazarduzu_icic_shift_fast.sdc``     file for each corner
 ===================================== ============================================
+
+The delivered SDCs stand alone and read in any SDC reader. OpenROAD's
+timer writes each from the routed database and its corner's SPEF, so every
+object is named and every budget is a number. The project's constraints
+give each port delay against the clock arrival at the register nearest
+the mean arrival of the block's registers; in the delivered files that
+arrival is added to the port delay as a number against the clock port, late for a maximum and early for a
+minimum delay, so each file holds its own corner's clock insertion delay.
+A chip that times the block's netlist flat therefore takes the SDC of the
+corner that it times. The own check ``own_sdc_read`` reads every delivered
+SDC of the seven databases in a fresh OpenSTA process with the sign-off
+tools' folder hidden, and requires the worst setup and hold slack at every
+data port to equal, within 1 ps, those of the same layout under the
+project's constraints. The files in ``constraints/`` are the project's
+sign-off constraints and are not handed off.
 
 The sign-off times the slow corner with the wire capacitance of the kit's
 nominal extraction scaled by 1.12 and the fast corner with it scaled by
 0.88, resistance unchanged. Each SPEF carries its corner's scale as its
 ``C_UNIT``, over one extraction with the technology LEF's cut resistances,
-and each timing view is timed from that SPEF, so both agree with the
-sign-off. The own check ``own_port_arc`` compares the ``out_valid``
-clock-to-output arc of each slow view at its smallest load with the
-sign-off's slow timing of the same arc and allows 0.05 ns; the seven
-views are within 0.024 ns.
+and each timing view is timed from that SPEF. The slow SPEF of a filled
+database comes from the extraction with the fill grounded (section "Metal
+fill"), and its fast SPEF from the extraction without fill, so that a
+chip's hold check at the block's ports gains no margin from the fill.
+The own check ``own_port_arc`` compares the ``out_valid`` clock-to-output
+arc of each slow view at its smallest load with the slow timing of the
+same arc in the routed layout, on the sign-off's parasitics or, in a
+filled database, on those with the fill grounded, and allows 0.05 ns:
+
+================ ============ ============ ============
+database         view         layout       difference
+================ ============ ============ ============
+117 MHz base     2.7729 ns    2.7695 ns    +0.0035 ns
+117 MHz weight   2.6733 ns    2.6516 ns    +0.0217 ns
+117 MHz gate     2.6745 ns    2.6527 ns    +0.0218 ns
+140 MHz base     2.5843 ns    2.5804 ns    +0.0040 ns
+140 MHz weight   2.4730 ns    2.4520 ns    +0.0210 ns
+140 MHz gate     2.4717 ns    2.4505 ns    +0.0213 ns
+compact          3.1489 ns    3.1471 ns    +0.0017 ns
+================ ============ ============ ============
 
 Each timing view is written in a session with its corner alone, so that the
 fast view carries the fast clock-to-output, and from a copy of the SDC
@@ -176,24 +209,11 @@ without its driving cells, which the chip gives itself. The views leave
 out the block's path exceptions with -through or -to, so they are tighter
 than the block.
 
-Release 1.4 re-issues the SPEF and Liberty views of the six 1.3 databases;
-their DEFs, netlists, GDS, abstracts and SDCs are unchanged. The 1.3
-timing views were timed without any wire: the extraction was written to
-the SPEF but never read back into the timer. Their arcs therefore lack the
-wire delay inside the block, and the 1.3 SPEFs held the nominal
-capacitance at both corners with a tenth of the vias' resistance. At the
-slow corner and the smallest load, ``out_valid`` follows the clock by
-3.058 ns in the 1.4 view of the 117 MHz base against 1.705 ns in the 1.3
-view, and by 2.469 ns against 1.534 ns in the 140 MHz base's (record
-"Corner parasitics in the hand-off views"). A chip that timed a 1.3
-database with its views must time it again with the 1.4 views, since its
-setup margins at the block's outputs were optimistic by about that much.
-
 Spare cells and metal-only changes
 ----------------------------------
 
-The base carries 106 clusters of spare cells on a grid of 188.0 x 188.2 um
-over the core, 1,484 cells and 20,387 um2 in all. Each cluster holds 14
+The base carries 107 clusters of spare cells on a grid of 188.0 x 188.2 um
+over the core, 1,498 cells and 20,579 um2 in all. Each cluster holds 14
 cells in three rows: two inverters (``sg13g2_inv_1``), a buffer
 (``sg13g2_buf_2``), a delay cell (``sg13g2_dlygate4sd3_1``), NAND2, NOR2,
 A21OI, O21AI, MUX2 and XOR2 cells of drive 1, a scan flop with reset
@@ -202,7 +222,7 @@ level that keeps its output still: the NAND2, A21OI and XOR2 inputs high,
 the others low; the flop's clock, D, SCD and SCE low and its RESET_B high.
 Each tie cell drives at most 8 inputs of its own cluster. The spares are
 named ``spare_<cluster>_<kind>``, carry dont_touch through the flow, and
-every row site lies within 206 um of a spare of each kind. The spare flops
+every row site lies within 203.7 um of a spare of each kind. The spare flops
 are on no scan chain and no clock tree. Every clock leaf of the base has
 at most 7 sinks, so each leaf keeps one place for a new flop within the
 fanout limit of 8.
@@ -228,92 +248,90 @@ Metal3, Via1 and Via2 and no other layer: five masks. The new wire runs on
 Metal2 and Metal3; Metal1 changes only where a Via1 lands on a rewired pin
 and where the tie stubs of the used spares' inputs were taken off. Its
 cell placement and every layer from Via3 up are those of the base. The
-spare flop ``spare_55_flop`` became ``u_output_unit.divisor[11][7]``; the
-spare multiplexers ``spare_55_mux2`` and ``spare_98_mux2`` form the new
+spare flop ``spare_49_flop`` became ``u_output_unit.divisor[11][7]``; the
+spare multiplexers ``spare_49_mux2`` and ``spare_96_mux2`` form the new
 saturation term and the ID's bit 0.
 
-Against the 140 MHz grade, its weight revision changed the same five
-masks, Metal1, Metal2, Metal3, Via1 and Via2, and no other layer; the
-grade's placement and every layer from Via3 up are unchanged. There the
-spare flop ``spare_83_flop`` became ``u_output_unit.divisor[11][7]``, and
-``spare_83_mux2`` and ``spare_96_mux2`` form the saturation term and the
-ID's bit 0. The script chooses the spares by distance in the database
-that it patches, and the frozen table of each revision's sign-off is
-written by its layout stage from that database
-(``eco/bazarduzu_icic_metal.frozen.toml``,
+Against the 140 MHz grade, its weight revision changed the same five masks,
+Metal1, Metal2, Metal3, Via1 and Via2, and no other layer; the grade's
+placement and every layer from Via3 up are unchanged. There the spare flop
+``spare_51_flop`` became ``u_output_unit.divisor[11][7]``, and
+``spare_51_mux2`` and ``spare_99_mux2`` form the saturation term and the
+ID's bit 0. The script takes the free spare nearest to the logic in the
+database that it patches, passing over every spare whose output pin lies
+under another net's Metal2 wire or within 0.21 um of one, since the held
+wiring cannot move and the router would find no access to the pin. The
+frozen table of each revision's sign-off is written by its layout stage
+from that database (``eco/bazarduzu_icic_metal.frozen.toml``,
 ``eco/bazarduzu_icic_140_metal.frozen.toml``).
 
 Clocks and resets
 -----------------
 
-``core_clk`` (117 MHz, or 140 MHz for the 140 MHz grade) enters on the west edge
-in the central band, and
-``fabric_clk`` (50 MHz) on the east edge. They are asynchronous to each
-other. In scan shift both run at 20 MHz. The block's port budgets count from
-the mean clock arrival at its registers, which the chip's clock tree must
-balance against its own. The mean insertion delays, from the whole
-sign-off of each database, are:
+``core_clk`` (117 MHz, or 140 MHz for the 140 MHz grade) enters on the west
+edge in the central band, and ``fabric_clk`` (50 MHz) on the east edge.
+They are asynchronous to each other. In scan shift both run at 20 MHz. The
+block's port budgets count from the mean clock arrival at its registers,
+which the chip's clock tree must balance against its own. The mean
+insertion delays from the whole sign-off of each database
+(``signoff_enable_base``, ``signoff_enable_metal``, ``signoff_enable_eco``,
+``signoff_enable_grade``, ``signoff_enable_grade_metal``,
+``signoff_enable_grade_eco``, ``signoff_enable_compact``) are:
 
-============ ============== ============== ============== ============== ============== ==============
-corner       core_clk,      fabric_clk,    core_clk,      fabric_clk,    core_clk,      fabric_clk,
-             base           base           weight         weight         decision gate  decision gate
-============ ============== ============== ============== ============== ============== ==============
-slow         1.710 ns       0.574 ns       1.710 ns       0.574 ns       1.711 ns       0.578 ns
-typical      1.087 ns       0.361 ns       1.087 ns       0.361 ns       1.087 ns       0.363 ns
-fast         0.731 ns       0.244 ns       0.731 ns       0.244 ns       0.731 ns       0.246 ns
-============ ============== ============== ============== ============== ============== ==============
+================ =========== =========== =========== =========== =========== ===========
+database         core_clk,   core_clk,   core_clk,   fabric_clk, fabric_clk, fabric_clk,
+                 slow        typical     fast        slow        typical     fast
+================ =========== =========== =========== =========== =========== ===========
+117 MHz base     1.787 ns    1.145 ns    0.780 ns    0.551 ns    0.347 ns    0.237 ns
+117 MHz weight   1.787 ns    1.145 ns    0.780 ns    0.551 ns    0.347 ns    0.237 ns
+117 MHz gate     1.787 ns    1.146 ns    0.780 ns    0.554 ns    0.350 ns    0.239 ns
+140 MHz base     1.867 ns    1.190 ns    0.810 ns    0.542 ns    0.342 ns    0.233 ns
+140 MHz weight   1.867 ns    1.190 ns    0.810 ns    0.542 ns    0.342 ns    0.233 ns
+140 MHz gate     1.864 ns    1.191 ns    0.811 ns    0.547 ns    0.345 ns    0.235 ns
+compact          2.026 ns    1.293 ns    0.878 ns    0.439 ns    0.278 ns    0.190 ns
+================ =========== =========== =========== =========== =========== ===========
 
-The spread of ``core_clk`` over its registers is 0.46 ns at the slow
-corner in all three. The SRAM clocks are tapped 0.75 to 0.95 ns ahead of
-their input registers there.
+The sign-off times the three filled databases without their fill. With the
+fill grounded, their own clock checks put the mean ``core_clk`` arrival at
+the slow corner at 1.861 ns in the 117 MHz base, 1.951 ns in the 140 MHz
+base and 2.117 ns in the compact derivative, and their slow hand-off SDCs
+are written with the fill grounded. The own clock checks give the spread of
+``core_clk`` over its registers and the lead of the SRAM clocks over their
+input registers at the slow corner, with the fill grounded in the filled
+databases (``own_enable_base``, ``own_enable_metal``, ``own_enable_eco``,
+``own_enable_grade``, ``own_enable_grade_metal``, ``own_enable_grade_eco``,
+``own_enable_compact``):
 
-The grade's mean insertion delays, from ``signoff_grade_140`` and its own
-clock check, and their difference from the base's:
+================ ================ ============================
+database         core_clk spread  SRAM clock lead
+================ ================ ============================
+117 MHz base     0.362 ns         0.647 to 0.974 ns
+117 MHz weight   0.370 ns         0.646 to 0.950 ns
+117 MHz gate     0.370 ns         0.646 to 0.950 ns
+140 MHz base     0.247 ns         0.764 to 1.065 ns
+140 MHz weight   0.276 ns         0.762 to 1.059 ns
+140 MHz gate     0.259 ns         0.762 to 1.059 ns
+compact          0.367 ns         0.829 to 0.986 ns
+================ ================ ============================
 
-============ ============== ============== ============== ==============
-corner       core_clk,      against the    fabric_clk,    against the
-             grade          base           grade          base
-============ ============== ============== ============== ==============
-slow         1.729 ns       +0.019 ns      0.559 ns       -0.015 ns
-typical      1.104 ns       +0.017 ns      0.352 ns       -0.009 ns
-fast         0.749 ns       +0.018 ns      0.240 ns       -0.004 ns
-============ ============== ============== ============== ==============
+The revisions keep their bases' trees. The decision-gate revisions' new
+registers are sinks on existing leaves, which moves the means by 5 ps at
+most. The 140 MHz base's ``core_clk`` arrives 0.080 ns later than the
+117 MHz base's at the slow corner, and its ``fabric_clk`` 0.009 ns
+earlier, so a chip tree balanced to the 117 MHz base is not balanced to the
+grade. In all three 140 MHz databases the clocks of the SRAMs
+``u_branch[2].u_unit.u_bank[1]`` and ``u_branch[3].u_unit.u_bank[1]`` lead
+their input registers by 1.040 to 1.065 ns, beyond the 0.8 +- 0.2 ns that
+the own clock check allows, so that check fails on them (in the base with
+the fill grounded, in the revisions without fill). Setup and hold are met
+on every path, the memories' included, in each whole sign-off and in the
+base's timing with fill (section "Metal fill").
 
-The grade's ``core_clk`` spreads over 0.261 ns of its registers at the slow
-corner, and its SRAM clocks lead their input registers by 0.62 to 0.91 ns.
-A chip tree balanced to the base's insertion delay is within 0.02 ns of the
-grade's.
-
-The 140 MHz revisions keep the grade's tree. Their mean insertion delays,
-from ``signoff_grade_metal`` and ``signoff_grade_eco``, against each one's
-start (the grade for the weight revision, the weight revision for the
-decision gate):
-
-============ ============== ============== ============== ==============
-corner       core_clk,      fabric_clk,    core_clk,      fabric_clk,
-             weight         weight         decision gate  decision gate
-============ ============== ============== ============== ==============
-slow         1.729 ns       0.559 ns       1.730 ns       0.563 ns
-             (+0.000)       (+0.000)       (+0.001)       (+0.004)
-typical      1.104 ns       0.353 ns       1.105 ns       0.355 ns
-             (+0.000)       (+0.000)       (+0.001)       (+0.003)
-fast         0.749 ns       0.240 ns       0.749 ns       0.242 ns
-             (+0.000)       (+0.000)       (+0.000)       (+0.002)
-============ ============== ============== ============== ==============
-
-The decision-gate revision's new registers are sinks on existing leaves,
-which moves the means by a few picoseconds; their memory clock leads stay
-at 0.62 to 0.91 ns.
-
-The compact derivative has a tree of its own. Its mean insertion delays,
-from ``signoff_compact`` and its own clock check, are 1.774 ns for
-``core_clk`` and 0.560 ns for ``fabric_clk`` at the slow corner, 1.142 and
-0.353 ns at the typical corner, and 0.779 and 0.240 ns at the fast corner,
-0.064 ns later than the 117 MHz base's ``core_clk`` at the slow corner.
-Its ``core_clk`` spreads over 0.339 ns of its registers there, and its
-SRAM clocks lead their input registers by 0.82 to 0.96 ns. Its branch 3
-root clock gate hangs on the clock port's own net, as on the 140 MHz
-grade.
+The compact derivative has a tree of its own. Its ``core_clk`` arrives
+0.239 ns later than the 117 MHz base's at the slow corner, and its
+``fabric_clk`` 0.112 ns earlier. The root clock gate of its branch 3 hangs
+on the net in front of the tree's root buffer, which a buffer at the clock
+port drives.
 
 ``core_rst_n`` may be asserted at any time and is released through the
 block's own synchronizer, which drives a buffer tree of 5 levels to the
@@ -347,32 +365,38 @@ of pitches and each VSS strap half a pitch above it, with a via stack at
 every crossing of the same net. The sign-off's static drop is computed with
 these crossings as the feed points (``signoff/power_sources.toml``, written
 by ``scripts/power_sources.py``): 450 points on VDD and 425 on VSS. The
-share of the 3% budget left to the chip's grid is 3% less the block's own
-drop:
+block's own drop comes from the whole sign-offs (``signoff_enable_base``,
+``signoff_enable_metal``, ``signoff_enable_eco``), and the share of the 3%
+budget left to the chip's grid is 3% less the largest of them:
 
 ============== ================ ================ ================ ===========================
 rail           base             weight           decision gate    left to the chip's grid
 ============== ================ ================ ================ ===========================
-VDD            0.20% (2.44 mV)  0.21% (2.46 mV)  0.21% (2.46 mV)  2.79% of the 3% budget
-VSS            0.16% (1.93 mV)  0.16% (1.95 mV)  0.16% (1.95 mV)  2.84% of the 3% budget
+VDD            0.22% (2.66 mV)  0.18% (2.21 mV)  0.18% (2.21 mV)  2.78% of the 3% budget
+VSS            0.16% (1.91 mV)  0.16% (1.86 mV)  0.16% (1.86 mV)  2.84% of the 3% budget
 ============== ================ ================ ================ ===========================
 
 At 140 MHz the grade draws more current through the same straps and feed
-points. Its drop is 0.24% (2.93 mV) on VDD and 0.20% (2.42 mV) on VSS
-(``signoff_grade_140``), which leaves 2.76% and 2.80% of the 3% budget to
-the chip's grid. Its weight and decision-gate revisions give the same
-drop to the hundredth of a percent (``signoff_grade_metal``: 0.2445% and
-0.2017%; ``signoff_grade_eco``: 0.2445% and 0.2015%), so the same shares
-are left to the chip.
+points. Its databases' drop (``signoff_enable_grade``,
+``signoff_enable_grade_metal``, ``signoff_enable_grade_eco``), and the
+share of the budget that the largest of them leaves to the chip's grid,
+are:
+
+============== ================ ================ ================ ===========================
+rail           base             weight           decision gate    left to the chip's grid
+============== ================ ================ ================ ===========================
+VDD            0.24% (2.91 mV)  0.31% (3.75 mV)  0.31% (3.75 mV)  2.69% of the 3% budget
+VSS            0.20% (2.35 mV)  0.21% (2.50 mV)  0.21% (2.50 mV)  2.79% of the 3% budget
+============== ================ ================ ================ ===========================
 
 The compact derivative's TopMetal1 straps keep the same width, pitch and
 offset from its own left edge, 23 of VDD and 24 of VSS over its narrower
 die. With the chip's TopMetal2 straps placed in the same way from its own
 bottom edge, its feed points are its own
 (``signoff/power_sources_compact.toml``, written by the same script from
-its final DEF): 752 crossings in all. Its drop is 0.12% (1.42 mV) on VDD
-and 0.11% (1.34 mV) on VSS (``signoff_compact``), which leaves 2.88% and
-2.89% of the 3% budget to the chip's grid.
+its final DEF): 368 on VDD and 384 on VSS. Its drop is 0.22% (2.63 mV) on
+VDD and 0.11% (1.37 mV) on VSS (``signoff_enable_compact``), which leaves
+2.78% and 2.89% of the 3% budget to the chip's grid.
 
 A chip grid with fewer straps, or one that feeds the block elsewhere, must
 recompute the block's share.
@@ -380,37 +404,76 @@ recompute the block's share.
 Metal fill
 ----------
 
-None of the seven databases carries metal fill. Its GDS holds the cells'
-own shapes, the routing and the supply grid, and the filler cells in the
-rows hold only their supply rails. The sign-off's DRC does not check
-density and says so in a note. The kit's density deck, run once alone on
-the final GDS of the base, of the grade and of the compact derivative
-(``run_drc.py --density_only``), gives these densities over the whole die:
+The 117 MHz base, the 140 MHz base and the compact derivative carry fill of
+their own, and their GDS is the fill stage's. The fill stage runs on the
+routed database and changes filler instances alone, so every logic cell,
+wire and via stays as routed. It places decap cells (``sg13g2_decap_8``,
+``sg13g2_decap_4``) in place of plain filler wherever their Metal1 keeps
+the kit's spacing to the routed Metal1, and plain fill cells
+(``sg13g2_fill_2``, ``sg13g2_fill_1``) in the gaps left. The plain fill
+cells carry Activ and GatPoly as well as the supply rails. The stage then
+adds Activ fill and metal fill on Metal1 to TopMetal1 to the GDS, and the
+kit's no-fill markers over the die on Activ, Metal1 to Metal5 and
+TopMetal1, so that the chip's fill keeps out of the block on those layers.
+There is no marker on GatPoly or on TopMetal2. TopMetal2 and its fill over
+the block are the chip's.
 
-============ ========= ========= ========== ============
-layer        base      grade     compact    kit's range
-============ ========= ========= ========== ============
-Activ        32.34%    32.36%    32.88%     35 to 55%
-GatPoly      24.80%    24.74%    23.21%     at least 15%
-Metal1       25.59%    25.65%    27.60%     35 to 60%
-Metal2       15.30%    15.35%    17.49%     35 to 60%
-Metal3       18.87%    19.03%    21.65%     35 to 60%
-Metal4       18.56%    18.52%    21.04%     35 to 60%
-Metal5       12.89%    12.81%    13.69%     35 to 60%
-TopMetal1    5.79%     5.79%     5.81%      25 to 70%
-============ ========= ========= ========== ============
+The sign-off's DRC does not check density and says so in a note. The own
+density check runs the kit's density deck on the GDS of each filled
+database and gives these densities over the whole die, with no 800 um
+window outside its limits (``own_enable_base``, ``own_enable_grade``,
+``own_enable_compact``). The last column but one was measured with the
+kit's density deck on the GDS of the release 1.4 117 MHz base, which had
+no fill:
 
-Every layer but GatPoly lies below the kit's minimum, and the deck also
-flags the fill windows of Activ and Metal1 to Metal5 (AFil.g, M1Fil.h to
-M5Fil.h). The block therefore cannot pass density alone: the chip's fill
-must enter the outline on Activ, Metal1 to Metal5 and TopMetal1, as the
-kit's density fill run on the merged GDS and spaced from the block's
-shapes by the kit's rules. The abstract blocks every used layer over the
-whole die, so the chip's router keeps out, but its fill step must not
-honour those blockages. No SPEF of the block holds the fill's capacitance,
-so the chip's timing must be run again with the fill extracted, against the
-block's setup slack of +0.892 ns (117 MHz databases), +0.223 ns (140 MHz
-databases) and +1.151 ns (compact derivative).
+============ ========= ========= ========= =============== ============
+layer        117 MHz   140 MHz   compact   release 1.4     kit's range
+             base      base                base, no fill
+============ ========= ========= ========= =============== ============
+Activ        41.24%    41.25%    41.13%    32.34%          35 to 55%
+GatPoly      26.49%    26.42%    24.61%    24.80%          at least 15%
+Metal1       41.36%    41.37%    40.63%    25.59%          35 to 60%
+Metal2       38.33%    38.28%    36.55%    15.30%          35 to 60%
+Metal3       39.14%    38.96%    37.54%    18.87%          35 to 60%
+Metal4       39.94%    39.93%    39.37%    18.56%          35 to 60%
+Metal5       39.40%    39.15%    39.09%    12.89%          35 to 60%
+TopMetal1    35.00%    35.00%    35.01%    5.79%           25 to 70%
+============ ========= ========= ========= =============== ============
+
+The sign-off's extraction passes over the fill, so the whole sign-off
+times each filled database without it. The own fill-timing check times the
+same layout again with the fill's metal as a grounded net, the pessimistic
+case for setup, with the sign-off's extraction rules and corner scales, in
+both modes and at both corners. The worst slack of each filled database,
+and the memory read margin at the slow corner with fill from its own clock
+check, are:
+
+=============================== ============== ============== ==============
+figure                          117 MHz base   140 MHz base   compact
+=============================== ============== ============== ==============
+setup slack without fill        +0.808 ns      +0.426 ns      +1.012 ns
+setup slack with fill           +0.725 ns      +0.413 ns      +0.955 ns
+hold slack without fill         +0.126 ns      +0.133 ns      +0.129 ns
+hold slack with fill            +0.127 ns      +0.134 ns      +0.126 ns
+memory read margin with fill    +1.662 ns      +0.413 ns      +1.854 ns
+=============================== ============== ============== ==============
+
+The worst setup slack lies at the slow corner and the worst hold slack at
+the fast corner in each.
+
+The four revisions carry no fill. Their GDS holds the cells' own shapes,
+the routing, the supply grid and plain fill cells in the rows, with no
+decap cells and no no-fill markers, and like the bases before fill they lie
+below the kit's minimum density on every layer but GatPoly. A chip that
+takes a revision must fill the outline itself on Activ, Metal1 to Metal5
+and TopMetal1, with the kit's density fill run on the merged GDS and spaced
+from the block's shapes by the kit's rules. The abstract blocks every used
+layer over the whole die, so the chip's router keeps out, but its fill step
+must not honour those blockages. No SPEF of a revision holds the fill's
+capacitance, so the chip's timing must be run again with the fill
+extracted, against the revisions' setup slack of +0.808 ns (117 MHz
+weight), +0.806 ns (117 MHz decision gate) and +0.426 ns (both 140 MHz
+revisions) from their whole sign-offs.
 
 Test
 ----
@@ -433,17 +496,18 @@ all       8,362     8,363     8,396     8,362     8,363     8,396     8,396
 ========= ========= ========= ========= ========= ========= ========= =========
 
 The 117 MHz weight revision's new flop, ``u_output_unit.divisor[11][7]``,
-is in chain 4 between ``u_output_unit.shift_q[11][5]`` and
-``u_output_unit.word[23]``; the 140 MHz one's is in chain 5 between
-``u_output_unit.partial_q[8][9]`` and ``u_output_unit.divisor[9][16]``.
-The decision-gate revisions' 33 flops join every chain; three scan links
-of each (686, 886 and 1,054 um at 117 MHz; 521, 837 and 1,056 um at
-140 MHz) balance the core chains. The compact derivative's chains are
-stitched by location from its own placement, with the gate's registers
-among them. The unused spare flops (106 in the 117 MHz base, 105 in the
-140 MHz one, one fewer in each weight revision, 87 in the compact
-derivative) are on no chain. Each database's chains were shifted in simulation on its
-final netlist (own check ``own_scan``).
+is in chain 4 between ``u_output_unit.shift_q[11][1]`` and
+``u_output_unit.shift_i[11][1]``; the 140 MHz one's is in chain 5 between
+``u_output_unit.divisor[11][11]`` and ``u_output_unit.divisor[11][12]``.
+The decision-gate revisions' 33 flops join every chain where they keep the
+core chains balanced, which costs long scan links: the three longest are
+655, 879 and 1,059 um at 117 MHz and 486, 825 and 1,054 um at 140 MHz. The
+compact derivative's chains are stitched by location from its own
+placement, with the gate's registers among them. The unused spare flops
+(107 in the 117 MHz base, 154 in the 140 MHz one, one fewer in each weight
+and decision-gate revision, 86 in the compact derivative) are on no chain.
+Each database's chains were shifted in simulation on its final netlist (own
+check ``own_scan``).
 
 In shift mode ``scan_en`` and ``test_mode`` are high. ``test_mode`` bypasses
 the reset synchronizers and deselects the SRAMs; the SRAMs have no BIST
@@ -453,33 +517,38 @@ Power
 -----
 
 The sign-off measures on the testbench's workload, at the typical corner.
-The standard-cell figures come from the project's own check on zero-delay
-activity of the final netlist, from the testbench's idle and sustained
-runs; the decision-gate revisions and the compact derivative run with the
-gate enabled (THRESHOLD 32), and the 140 MHz databases' bench runs at
-7.142 ns.
+The own power check takes zero-delay activity of the final netlist from
+the testbench's idle and sustained runs. The decision-gate revisions and
+the compact derivative run with the gate enabled (THRESHOLD 32), and the
+140 MHz databases' bench runs at 7.142 ns.
 
 =============================== ========== ========== ========== ========== ========== ========== ==========
 figure                          117 MHz    117 MHz    117 MHz    140 MHz    140 MHz    140 MHz    compact
                                 base       weight     gate       base       weight     gate
 =============================== ========== ========== ========== ========== ========== ========== ==========
-total, SRAMs included           117.7 mW   117.8 mW   117.9 mW   140.8 mW   140.9 mW   141.1 mW   117.4 mW
+total, SRAMs included           117.8 mW   117.7 mW   117.9 mW   140.6 mW   140.5 mW   140.7 mW   118.3 mW
 SRAMs (kit's typical view)      33.6 mW    33.6 mW    33.6 mW    40.1 mW    40.1 mW    40.1 mW    33.6 mW
-standard cells at full load     85.82 mW   85.84 mW   85.74 mW   103.03 mW  103.06 mW  102.94 mW  85.21 mW
-standard cells while idle       2.88 mW    2.88 mW    3.04 mW    3.46 mW    3.46 mW    3.65 mW    3.12 mW
-idle share (limit 15%)          3.4%       3.4%       3.6%       3.4%       3.4%       3.5%       3.7%
+standard cells at full load     86.88 mW   85.78 mW   85.67 mW   103.98 mW  102.69 mW  102.55 mW  87.02 mW
+standard cells while idle       3.07 mW    2.91 mW    3.07 mW    3.57 mW    3.40 mW    3.59 mW    3.28 mW
+idle share (limit 15%)          3.5%       3.4%       3.6%       3.4%       3.3%       3.5%       3.8%
 =============================== ========== ========== ========== ========== ========== ========== ==========
 
-Every figure is an estimate, since it rests on the typical corner alone
-and the SRAM figure on the kit's typical view. The runs that gave them are
-``signoff_base_1p1``, ``signoff_metal_1p1`` and ``signoff_eco_1p1``,
-``signoff_grade_140``, ``signoff_grade_metal``, ``signoff_grade_eco`` and
-``signoff_compact``, and the own checks (``make own_base``, ``own_metal``,
-``own_eco``, ``own_grade``, ``own_grade_metal``, ``own_grade_eco``,
-``own_compact``) on their parasitics. The 140 MHz databases' standard cells take 20% more than the
-117 MHz ones' at full load, in step with the clock, and their idle share
-stays at the 117 MHz ones'.
+Every figure is an estimate, since it rests on the typical corner alone and
+the SRAM figure on the kit's typical view. The totals and the SRAM figures
+come from the whole sign-offs (``signoff_enable_base``,
+``signoff_enable_metal``, ``signoff_enable_eco``, ``signoff_enable_grade``,
+``signoff_enable_grade_metal``, ``signoff_enable_grade_eco``,
+``signoff_enable_compact``), whose extraction passes over the fill. The
+standard-cell figures come from the own checks (``own_enable_base``,
+``own_enable_metal``, ``own_enable_eco``, ``own_enable_grade``,
+``own_enable_grade_metal``, ``own_enable_grade_eco``,
+``own_enable_compact``) on the typical parasitics, with the fill grounded
+in the three filled databases, so their figures include the fill's
+capacitance and the revisions' do not.
 
-The compact derivative takes 0.5 mW less than the 117 MHz decision-gate
-revision at full load, with 2% less wire, and its idle share is 0.1 points
-higher.
+The 140 MHz databases' standard cells take about 20% more than the 117 MHz
+ones' at full load, in step with the clock, and their idle share stays
+within 0.1 points of the 117 MHz ones'. The compact derivative's standard
+cells take 1.35 mW more than the 117 MHz decision-gate revision's at full
+load, with the fill's capacitance and 0.9% more wire, and its idle share is
+0.2 points higher.

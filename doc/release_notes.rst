@@ -1,6 +1,175 @@
 Release notes
 =============
 
+After release 1.4
+-----------------
+
+The databases of release 1.4 and earlier share a sequencer defect: when
+the core's ENABLE falls between symbols, a symbol's first column offered
+at that moment can be taken, dropped and counted in DROP_COUNT, with
+STATUS.DROP set, and the rest of that symbol is then dropped too once
+ENABLE is set again. It needs a window of about one core cycle while the
+block is being disabled. The seven databases below are laid out again
+from the corrected RTL (commit 68ea20b) and are not yet released.
+
+======================== ============ ============================================
+database                 state        whole sign-off
+======================== ============ ============================================
+117 MHz base             signed off   SIGNOFF PASS, 29 checks (``signoff_enable_base``)
+117 MHz weight           signed off   SIGNOFF PASS, 30 checks (``signoff_enable_metal``)
+117 MHz decision-gate    signed off   SIGNOFF PASS, 30 checks (``signoff_enable_eco``)
+140 MHz base             signed off   SIGNOFF PASS, 29 checks (``signoff_enable_grade``)
+140 MHz weight           signed off   SIGNOFF PASS, 30 checks (``signoff_enable_grade_metal``)
+140 MHz decision-gate    signed off   SIGNOFF PASS, 30 checks (``signoff_enable_grade_eco``)
+compact derivative       signed off   SIGNOFF PASS, 29 checks (``signoff_enable_compact``)
+======================== ============ ============================================
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* Sequencer. Between symbols ``in_ready`` rises only on the ENABLE value
+  that will judge the column it admits, so a first column offered while
+  ENABLE falls is either refused or starts a symbol that runs to its end.
+  After a fabric reset the core stops taking dropped columns at the 3rd or
+  the 4th core edge (one edge sooner than before); test mode stops
+  exactly two edges earlier.
+* New layouts of all seven databases by the flow, from the corrected RTL;
+  the revisions are remade by their scripts on the new bases. The six
+  databases of the shared outline have a die of 1,889.76 x 2,649.78 um,
+  0.48 um wider than release 1.4's, because the corrected netlist is
+  slightly larger and the floorplan rounds the core width up by one site;
+  the chip must take the new abstract. The compact derivative keeps its
+  outline. Every figure of the layouts is new (README, integration notes).
+* Fill. The two bases and the compact derivative carry decap cells, Activ
+  fill, metal fill on Metal1 to TopMetal1 and the kit's no-fill markers,
+  and are signed off on their filled GDS; their slow views are timed with
+  the fill grounded, their fast views without fill. The four revisions
+  carry no fill.
+* Hand-off constraints. Each database hands off one SDC per mode and
+  corner (``NAME_slow.sdc``, ``NAME_fast.sdc``, ``NAME_shift_slow.sdc``,
+  ``NAME_shift_fast.sdc``) in place of the project's two files, which
+  sourced the sign-off tool's own Tcl file and stopped in any timer without
+  it. The port delays hold that corner's clock insertion delay as numbers.
+  The own check ``own_sdc_read`` reads all 28 files in a fresh timer
+  without the sign-off installation and requires every data port's worst
+  setup and hold slack to equal the project's constraints' within 1 ps.
+* Documents. The interface description gives STATUS's reset value (0x2),
+  the clamping of the whole written word, the bits outside the fields, the
+  snapshot lag in core and fabric cycles, the counts while and after each
+  reset, and the shortest ENABLE low time for new settings; the
+  specification says what the reset minimum covers and which symbols
+  count as unfinished.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure below is from the whole sign-offs ``signoff_enable_*`` and
+the own checks ``own_enable_*`` on the layouts of commit 7bdb751;
+the README gives the full tables.
+
+======================================== ============== ============== ============== ==============
+figure, 117 MHz                          base           weight         decision gate  compact
+======================================== ============== ============== ============== ==============
+die                                      5,007,448 um2  5,007,448 um2  5,007,448 um2  4,383,677 um2 
+utilization                              52.39%         52.39%         52.45%         59.90%        
+setup slack, slow corner                 +0.808 ns      +0.808 ns      +0.806 ns      +1.012 ns     
+hold slack                               +0.126 ns      +0.125 ns      +0.127 ns      +0.129 ns     
+decision loop slack, slow corner         +0.818 ns      +0.951 ns      +0.948 ns      +1.186 ns     
+static drop VDD / VSS                    0.22% / 0.16%  0.18% / 0.16%  0.18% / 0.16%  0.22% / 0.11% 
+power on the workload (estimate)         117.8 mW       117.7 mW       117.9 mW       118.3 mW      
+memory read margin, slow corner          +1.662 ns      +1.681 ns      +1.681 ns      +1.854 ns     
+======================================== ============== ============== ============== ==============
+
+======================================== ============== ============== ==============
+figure, 140 MHz                          base           weight         decision gate
+======================================== ============== ============== ==============
+die                                      5,007,448 um2  5,007,448 um2  5,007,448 um2 
+utilization                              52.71%         52.71%         52.78%        
+setup slack, slow corner                 +0.426 ns      +0.426 ns      +0.426 ns     
+hold slack                               +0.133 ns      +0.134 ns      +0.134 ns     
+decision loop slack, slow corner         +0.444 ns      +0.589 ns      +0.588 ns     
+static drop VDD / VSS                    0.24% / 0.20%  0.31% / 0.21%  0.31% / 0.21% 
+power on the workload (estimate)         140.6 mW       140.5 mW       140.7 mW      
+memory read margin, slow corner          +0.413 ns      +0.426 ns      +0.426 ns     
+======================================== ============== ============== ==============
+
+Open items
+~~~~~~~~~~
+
+* The 140 MHz grade's memory clock lead at the slow corner reaches 1.065 ns
+  (and 1.059 and 1.059 ns in its weight and decision-gate
+  revisions, which keep its tree), above 0.8 +- 0.2 ns; the own clock
+  check fails on it in the three databases, and signoff/pending lists
+  them. The read margin and every sign-off check pass.
+* No release run from a clean checkout and no ``signoff run --release``
+  has been made on these databases.
+* The four revisions carry no fill.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* the four revisions carry no fill and are below the kit's minimum density
+  on Activ and Metal1 to TopMetal1, as the bases are without it (on the
+  release 1.4 base: Metal5 12.9% and TopMetal1 5.8% against 35% and 25%);
+  the sign-off's DRC does not check density;
+* fill costs the 117 MHz base 0.083 ns of setup, the 140 MHz base
+  0.013 ns and the compact derivative 0.057 ns;
+* the static drop on VDD differs between databases without a found cause:
+  the filled 117 MHz base has 0.22% / 0.16% against 0.18% / 0.16% in its
+  unfilled revisions, and the 140 MHz revisions 0.31% / 0.21% against
+  their base's 0.24% / 0.20%; every figure stays far below 3%;
+* the six databases of the shared outline are 0.48 um wider than release
+  1.4's (1,889.76 against 1,889.28 um), since the corrected netlist is
+  slightly larger and the floorplan rounds the core width up by one site,
+  so a chip that placed a release 1.4 database must take the new abstract;
+* the 140 MHz grade's tree aims the memory clocks at 0.7 ns because the
+  routed leads come out above the tree's own estimate, and it taps whole
+  buffer stages, so a lead moves in steps of 0.1 to 0.2 ns; the routed
+  leads spread over 0.3 ns (0.76 to 1.06 ns), and an aim of 0.6 ns gave
+  0.603 to 0.965 ns in the router's extraction, so no aim holds them
+  within 0.8 +- 0.2 ns with margin;
+* the worst clock slew, 0.416 ns at a bank's clock pin in the 140 MHz
+  base at the slow corner, is judged only against the kit's Liberty
+  limit; the constraints set no clock slew limit;
+* the weight revisions take only spares whose output pin no other net's
+  Metal2 wire covers, so the new register's flop lies 145.6 um
+  (117 MHz) and 168.8 um (140 MHz) from its logic and the
+  saturation multiplexer 179.9 um and 94.4 um;
+* a weight rewire that does not route stops the layout stage: taking
+  another cluster or rebuilding a cone from spare gates beside a reachable
+  pin is not written;
+* the cone matcher of the decision-gate ECO matches nets on random
+  patterns; a false match is caught only by the equivalence proof of the
+  routed netlist, which stops the build;
+* the decision-gate revisions' third copy of the threshold sits on clock
+  leaves 593 to 809 um (117 MHz) and 598 to 684 um (140 MHz) from its
+  logic (their layout logs); the revisions use no spare cell;
+* ``own_spares`` asks an always-on tree's leaves to reach a spare flop
+  only within 230 um of always-on registers; the reset tree's limits are
+  reported by the layout flow and not by a check of their own;
+* two clock-gate mutants survive in every database (a gate held open
+  changes only power, and the testbench may not look inside the block);
+* the channels between bank rows are 200 um, not the 70 um of the first
+  plan, since global routing failed at 100 um;
+* the IR figures assume chip TopMetal2 straps every 150 um from each
+  die's bottom edge, as the integration notes state;
+* the hand-off views are timed from the router's extraction for the
+  revisions, which held about 8% more wire capacitance than the sign-off's
+  on the median net of release 1.4's layouts, so those views are slightly
+  pessimistic; the timing views leave out path exceptions with -through or
+  -to, so they are tighter than the block; only the slow view's
+  ``out_valid`` comparison is a make target;
+* the global route of every database exceeds the router's derated
+  capacity on some gcell edges (1,518 in the 117 MHz base,
+  1,721 in the compact derivative), at the mouths of the
+  channels into the gap between the banks; every edge has free tracks and
+  detailed routing is clean, but a later ECO there has less room;
+* the synthesized bases have 51,211 (117 MHz) and 51,641
+  (140 MHz) cells, 1.6 times the statement of work's estimate of 32,000;
+  the specification's cell plan gives the reasons by unit;
+* the combiner and the slicer each hold a copy of the same block of RTL,
+  left as two copies since the RTL freeze.
+
 Release 1.4
 -----------
 
