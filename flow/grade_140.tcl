@@ -12,6 +12,10 @@ set pin_source build/pnr/1_floorplan.def
 # clock port's own net, so that its memories can still be clocked ahead.
 set gate_port_tap 1
 
-# The routed memory clock leads came out 0.1 to 0.25 ns above the tree's own
-# estimate on the grade, so the tree aims 0.1 ns short of the 0.8 ns lead.
-set sram_clock_advance 0.7
+# A memory's tap buffer drives one wire to the memory's clock pin, up to
+# 1.2 mm long, on the clock layers. In two routed layouts of the grade,
+# extracted, its 28 taps took 0.17 ns plus 0.14 ps a micron of that wire,
+# so the tree prices the wire at 0.14 ps a micron and aims at the plan's
+# 0.8 ns lead.
+set clock_wire_delay 0.00014
+set sram_clock_advance 0.8
