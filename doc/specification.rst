@@ -452,9 +452,10 @@ reads none of its settings:
   floorplan. The supply grid is the base's.
 * A root clock gate that finds no net with room on the tree above it moves
   onto the clock port's net, so that its memories can be clocked ahead.
-  The tree aims each memory clock 0.7 ns ahead of its registers, since the
-  routed leads of the grade came out 0.1 to 0.25 ns above the tree's own
-  estimate.
+  The tree prices the distance from a memory's tap buffer to its clock pin
+  at 0.14 ps a micron, against the base's 0.4 ps, since the grade's routed
+  taps took 0.17 ns plus 0.14 ps a micron of that distance, and it aims
+  each memory clock 0.8 ns ahead of its registers.
 * Placement, the reset trees, the spare cells, scan and the margins of
   repair are the base's.
 

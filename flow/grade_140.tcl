@@ -12,10 +12,10 @@ set pin_source build/pnr/1_floorplan.def
 # clock port's own net, so that its memories can still be clocked ahead.
 set gate_port_tap 1
 
-# A memory's tap buffer drives one wire to the memory's clock pin, up to
-# 1.2 mm long, on the clock layers. In two routed layouts of the grade,
-# extracted, its 28 taps took 0.17 ns plus 0.14 ps a micron of that wire,
-# so the tree prices the wire at 0.14 ps a micron and aims at the plan's
-# 0.8 ns lead.
+# A memory's tap buffer drives one wire, up to 1.2 mm, to the memory's
+# clock pin. In two routed layouts of the grade, extracted, its 28 taps
+# took 0.14 ns plus 0.16 ps a micron of routed wire, or 0.17 ns plus
+# 0.14 ps a micron of the distance that the tree prices, so the tree prices
+# that distance at 0.14 ps a micron and aims at the plan's 0.8 ns lead.
 set clock_wire_delay 0.00014
 set sram_clock_advance 0.8
