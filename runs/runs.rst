@@ -577,7 +577,7 @@ not a result. Area is the design area of standard cells and macros.
      - +0.133
      -  
      - 0
-     - SIGNOFF PASS (29); own checks pass; 52.71%
+     - SIGNOFF PASS (29); own checks pass but the memory clock lead (to 1.065 ns); 52.71%
    * - signoff_enable_grade_metal
      - 68ea20b and the weight patch
      - 7bdb751
@@ -587,7 +587,7 @@ not a result. Area is the design area of standard cells and macros.
      - +0.134
      -  
      - 0
-     - SIGNOFF PASS (30); own checks pass; 52.71%
+     - SIGNOFF PASS (30); own checks pass but the memory clock lead (to 1.065 ns); 52.71%
    * - signoff_enable_grade_eco
      - 68ea20b and the three patches
      - 7bdb751
@@ -597,7 +597,7 @@ not a result. Area is the design area of standard cells and macros.
      - +0.134
      -  
      - 0
-     - SIGNOFF PASS (30); own checks pass; 52.78%
+     - SIGNOFF PASS (30); own checks pass but the memory clock lead (to 1.065 ns); 52.78%
    * - signoff_enable_compact
      - 68ea20b and both patches
      - 7bdb751
@@ -618,6 +618,76 @@ not a result. Area is the design area of standard cells and macros.
      -  
      -  
      - 28 of 28 pass, slacks equal within 1 ps; the project's own SDC fails
+   * - lead_trial_080
+     - 68ea20b
+     - a45117d in a scratch copy
+     - 140 MHz grade, tree and route from the placed database of 7bdb751, four threads
+     - +0.41
+     - 0.00
+     - +0.14
+     -  
+     - 0
+     - memory clock leads 0.771 to 0.937 ns at the route stage; taken
+   * - lead_trial_070
+     - 68ea20b
+     - a45117d with an aim of 0.7 ns, scratch copy
+     - as lead_trial_080
+     - +0.29
+     - 0.00
+     - +0.13
+     -  
+     - 0
+     - leads 0.604 to 0.835 ns; not taken
+   * - lead_trial_075
+     - 68ea20b
+     - a45117d with an aim of 0.75 ns, scratch copy
+     - as lead_trial_080
+     - +0.30
+     - 0.00
+     - +0.14
+     -  
+     - 0
+     - leads 0.622 to 0.890 ns; not taken
+   * - signoff_lead_grade
+     - 68ea20b
+     - 12415d4
+     - whole sign-off of the filled GDS
+     - +0.396
+     - 0.00
+     - +0.064
+     -  
+     - 0
+     - SIGNOFF PASS (29); own checks pass; 52.66%; leads 0.753 to 0.928 ns
+   * - signoff_lead_grade_metal
+     - 68ea20b and the weight patch
+     - 12415d4
+     - whole sign-off
+     - +0.396
+     - 0.00
+     - +0.064
+     -  
+     - 0
+     - SIGNOFF PASS (30); own checks pass; 52.66%; leads 0.750 to 0.929 ns
+   * - signoff_lead_grade_eco
+     - 68ea20b and the three patches
+     - 12415d4
+     - whole sign-off
+     - +0.396
+     - 0.00
+     - +0.065
+     -  
+     - 0
+     - SIGNOFF PASS (30); own checks pass; 52.73%; leads 0.750 to 0.929 ns
+   * - sdc_read_lead
+     - 68ea20b
+     - 12415d4
+     - read of the 28 delivered SDCs without the sign-off installation
+     -  
+     -  
+     -  
+     -  
+     -  
+     - 28 of 28 pass, slacks equal within 1 ps
 
 Records:
 
@@ -643,3 +713,4 @@ Records:
 * Release run of 1.4
 * Fill of the bases and the compact derivative
 * Sequencer ENABLE correction and stand-alone hand-off constraints
+* Memory clock lead of the 140 MHz grade

@@ -30,19 +30,19 @@ bazarduzu_icic_140,bench_busy_start_ns,854
 bazarduzu_icic_140,bench_idle_end_ns,164880
 bazarduzu_icic_140,bench_idle_start_ns,125591
 bazarduzu_icic_140,bench_symbol_cycles,17316
-bazarduzu_icic_140,cell_area_um2,1.07374e+06
+bazarduzu_icic_140,cell_area_um2,1.07152e+06
 bazarduzu_icic_140,core_area_um2,4.95358e+06
 bazarduzu_icic_140,die_area_um2,5.00745e+06
 bazarduzu_icic_140,excepted_endpoints,17386
 bazarduzu_icic_140,exceptions,31
-bazarduzu_icic_140,hold_slack_ns,0.133496
+bazarduzu_icic_140,hold_slack_ns,0.064407
 bazarduzu_icic_140,max_delays_ns,61.8
 bazarduzu_icic_140,period_ns,7.142
-bazarduzu_icic_140,power_mw,140.608
-bazarduzu_icic_140,setup_slack_ns,0.426065
+bazarduzu_icic_140,power_mw,140.444
+bazarduzu_icic_140,setup_slack_ns,0.396021
 bazarduzu_icic_140,synth_cells,51641
 bazarduzu_icic_140,timed_endpoints,50928
-bazarduzu_icic_140,wire_length_um,4.3343e+06
+bazarduzu_icic_140,wire_length_um,4.33726e+06
 bazarduzu_icic_140_eco,bench_busy1_end_ns,3220
 bazarduzu_icic_140_eco,bench_busy1_start_ns,1228
 bazarduzu_icic_140_eco,bench_busy2_end_ns,49393
@@ -52,19 +52,19 @@ bazarduzu_icic_140_eco,bench_busy_start_ns,854
 bazarduzu_icic_140_eco,bench_idle_end_ns,43223
 bazarduzu_icic_140_eco,bench_idle_start_ns,3934
 bazarduzu_icic_140_eco,bench_symbol_cycles,17316
-bazarduzu_icic_140_eco,cell_area_um2,1.07718e+06
+bazarduzu_icic_140_eco,cell_area_um2,1.07502e+06
 bazarduzu_icic_140_eco,core_area_um2,4.95358e+06
 bazarduzu_icic_140_eco,die_area_um2,5.00745e+06
 bazarduzu_icic_140_eco,excepted_endpoints,17502
 bazarduzu_icic_140_eco,exceptions,31
-bazarduzu_icic_140_eco,hold_slack_ns,0.133763
+bazarduzu_icic_140_eco,hold_slack_ns,0.064545
 bazarduzu_icic_140_eco,max_delays_ns,61.8
 bazarduzu_icic_140_eco,period_ns,7.142
-bazarduzu_icic_140_eco,power_mw,140.708
-bazarduzu_icic_140_eco,setup_slack_ns,0.426065
+bazarduzu_icic_140_eco,power_mw,140.545
+bazarduzu_icic_140_eco,setup_slack_ns,0.39602
 bazarduzu_icic_140_eco,synth_cells,51746
 bazarduzu_icic_140_eco,timed_endpoints,51132
-bazarduzu_icic_140_eco,wire_length_um,4.36829e+06
+bazarduzu_icic_140_eco,wire_length_um,4.37123e+06
 bazarduzu_icic_140_metal,bench_busy1_end_ns,124876
 bazarduzu_icic_140_metal,bench_busy1_start_ns,1185
 bazarduzu_icic_140_metal,bench_busy2_end_ns,288571
@@ -74,19 +74,19 @@ bazarduzu_icic_140_metal,bench_busy_start_ns,854
 bazarduzu_icic_140_metal,bench_idle_end_ns,164880
 bazarduzu_icic_140_metal,bench_idle_start_ns,125591
 bazarduzu_icic_140_metal,bench_symbol_cycles,17316
-bazarduzu_icic_140_metal,cell_area_um2,1.07374e+06
+bazarduzu_icic_140_metal,cell_area_um2,1.07152e+06
 bazarduzu_icic_140_metal,core_area_um2,4.95358e+06
 bazarduzu_icic_140_metal,die_area_um2,5.00745e+06
 bazarduzu_icic_140_metal,excepted_endpoints,17388
 bazarduzu_icic_140_metal,exceptions,31
-bazarduzu_icic_140_metal,hold_slack_ns,0.133528
+bazarduzu_icic_140_metal,hold_slack_ns,0.064407
 bazarduzu_icic_140_metal,max_delays_ns,61.8
 bazarduzu_icic_140_metal,period_ns,7.142
-bazarduzu_icic_140_metal,power_mw,140.508
-bazarduzu_icic_140_metal,setup_slack_ns,0.426065
+bazarduzu_icic_140_metal,power_mw,140.343
+bazarduzu_icic_140_metal,setup_slack_ns,0.396021
 bazarduzu_icic_140_metal,synth_cells,51581
 bazarduzu_icic_140_metal,timed_endpoints,50934
-bazarduzu_icic_140_metal,wire_length_um,4.33525e+06
+bazarduzu_icic_140_metal,wire_length_um,4.33817e+06
 bazarduzu_icic_compact,bench_busy1_end_ns,3631
 bazarduzu_icic_compact,bench_busy1_start_ns,1247
 bazarduzu_icic_compact,bench_busy2_end_ns,51015
