@@ -62,8 +62,8 @@ saturates the field in the weight and decision-gate revisions, where the
 base saturates at 65,536. The ID register tells the revisions apart.
 
 The 117 MHz decision-gate revision adds 189 instances to its weight
-revision and the 140 MHz one 216 (own checks ``own_enable_eco`` and
-``own_enable_grade_eco``). They remove 30 and 31 gates that were left
+revision and the 140 MHz one 212 (own checks ``own_enable_eco`` and
+``own_lead_grade_eco``). They remove 30 and 31 gates that were left
 without loads, and move none. Their constraints come from their patched
 copies and differ from their starts' only in the crossing of the new
 configuration registers, which are held data like the segment registers
@@ -84,8 +84,8 @@ at any slower clock. A workload symbol takes 17,316 cycles, 123.7 us at
 140 MHz against 148.0 us at 117 MHz.
 
 The grade carries its own spare cells (154 clusters, 2,156 cells) and
-stays at 52.71% utilization, below the ceiling of 52.9%, which leaves room
-for its decision-gate revision within 52 +- 1% (52.78%). Its weight and
+stays at 52.66% utilization, below the ceiling of 52.9%, which leaves room
+for its decision-gate revision within 52 +- 1% (52.73%). Its weight and
 decision-gate revisions are made from the 117 MHz ones' patches, so each
 revision gives the same output on every cycle in either grade.
 
@@ -197,9 +197,9 @@ database         view         layout       difference
 117 MHz base     2.7729 ns    2.7695 ns    +0.0035 ns
 117 MHz weight   2.6733 ns    2.6516 ns    +0.0217 ns
 117 MHz gate     2.6745 ns    2.6527 ns    +0.0218 ns
-140 MHz base     2.5843 ns    2.5804 ns    +0.0040 ns
-140 MHz weight   2.4730 ns    2.4520 ns    +0.0210 ns
-140 MHz gate     2.4717 ns    2.4505 ns    +0.0213 ns
+140 MHz base     3.1442 ns    3.1382 ns    +0.0060 ns
+140 MHz weight   3.0435 ns    3.0174 ns    +0.0261 ns
+140 MHz gate     3.0444 ns    3.0184 ns    +0.0261 ns
 compact          3.1489 ns    3.1471 ns    +0.0017 ns
 ================ ============ ============ ============
 
@@ -275,8 +275,8 @@ block's port budgets count from the mean clock arrival at its registers,
 which the chip's clock tree must balance against its own. The mean
 insertion delays from the whole sign-off of each database
 (``signoff_enable_base``, ``signoff_enable_metal``, ``signoff_enable_eco``,
-``signoff_enable_grade``, ``signoff_enable_grade_metal``,
-``signoff_enable_grade_eco``, ``signoff_enable_compact``) are:
+``signoff_lead_grade``, ``signoff_lead_grade_metal``,
+``signoff_lead_grade_eco``, ``signoff_enable_compact``) are:
 
 ================ =========== =========== =========== =========== =========== ===========
 database         core_clk,   core_clk,   core_clk,   fabric_clk, fabric_clk, fabric_clk,
@@ -285,21 +285,21 @@ database         core_clk,   core_clk,   core_clk,   fabric_clk, fabric_clk, fab
 117 MHz base     1.787 ns    1.145 ns    0.780 ns    0.551 ns    0.347 ns    0.237 ns
 117 MHz weight   1.787 ns    1.145 ns    0.780 ns    0.551 ns    0.347 ns    0.237 ns
 117 MHz gate     1.787 ns    1.146 ns    0.780 ns    0.554 ns    0.350 ns    0.239 ns
-140 MHz base     1.867 ns    1.190 ns    0.810 ns    0.542 ns    0.342 ns    0.233 ns
-140 MHz weight   1.867 ns    1.190 ns    0.810 ns    0.542 ns    0.342 ns    0.233 ns
-140 MHz gate     1.864 ns    1.191 ns    0.811 ns    0.547 ns    0.345 ns    0.235 ns
+140 MHz base     1.828 ns    1.163 ns    0.790 ns    0.542 ns    0.342 ns    0.233 ns
+140 MHz weight   1.828 ns    1.163 ns    0.790 ns    0.542 ns    0.342 ns    0.233 ns
+140 MHz gate     1.829 ns    1.164 ns    0.790 ns    0.547 ns    0.345 ns    0.235 ns
 compact          2.026 ns    1.293 ns    0.878 ns    0.439 ns    0.278 ns    0.190 ns
 ================ =========== =========== =========== =========== =========== ===========
 
 The sign-off times the three filled databases without their fill. With the
 fill grounded, their own clock checks put the mean ``core_clk`` arrival at
-the slow corner at 1.861 ns in the 117 MHz base, 1.951 ns in the 140 MHz
+the slow corner at 1.861 ns in the 117 MHz base, 1.911 ns in the 140 MHz
 base and 2.117 ns in the compact derivative, and their slow hand-off SDCs
 are written with the fill grounded. The own clock checks give the spread of
 ``core_clk`` over its registers and the lead of the SRAM clocks over their
 input registers at the slow corner, with the fill grounded in the filled
 databases (``own_enable_base``, ``own_enable_metal``, ``own_enable_eco``,
-``own_enable_grade``, ``own_enable_grade_metal``, ``own_enable_grade_eco``,
+``own_lead_grade``, ``own_lead_grade_metal``, ``own_lead_grade_eco``,
 ``own_enable_compact``):
 
 ================ ================ ============================
@@ -308,24 +308,21 @@ database         core_clk spread  SRAM clock lead
 117 MHz base     0.362 ns         0.647 to 0.974 ns
 117 MHz weight   0.370 ns         0.646 to 0.950 ns
 117 MHz gate     0.370 ns         0.646 to 0.950 ns
-140 MHz base     0.247 ns         0.764 to 1.065 ns
-140 MHz weight   0.276 ns         0.762 to 1.059 ns
-140 MHz gate     0.259 ns         0.762 to 1.059 ns
+140 MHz base     0.268 ns         0.753 to 0.928 ns
+140 MHz weight   0.289 ns         0.750 to 0.929 ns
+140 MHz gate     0.272 ns         0.750 to 0.929 ns
 compact          0.367 ns         0.829 to 0.986 ns
 ================ ================ ============================
 
 The revisions keep their bases' trees. The decision-gate revisions' new
 registers are sinks on existing leaves, which moves the means by 5 ps at
-most. The 140 MHz base's ``core_clk`` arrives 0.080 ns later than the
+most. The 140 MHz base's ``core_clk`` arrives 0.041 ns later than the
 117 MHz base's at the slow corner, and its ``fabric_clk`` 0.009 ns
 earlier, so a chip tree balanced to the 117 MHz base is not balanced to the
-grade. In all three 140 MHz databases the clocks of the SRAMs
-``u_branch[2].u_unit.u_bank[1]`` and ``u_branch[3].u_unit.u_bank[1]`` lead
-their input registers by 1.040 to 1.065 ns, beyond the 0.8 +- 0.2 ns that
-the own clock check allows, so that check fails on them (in the base with
-the fill grounded, in the revisions without fill). Setup and hold are met
-on every path, the memories' included, in each whole sign-off and in the
-base's timing with fill (section "Metal fill").
+grade. Every SRAM clock leads its input registers by 0.8 +- 0.2 ns at the
+slow corner in all seven databases. Setup and hold are met on every path,
+the memories' included, in each whole sign-off and in the filled
+databases' timing with fill (section "Metal fill").
 
 The compact derivative has a tree of its own. Its ``core_clk`` arrives
 0.239 ns later than the 117 MHz base's at the slow corner, and its
@@ -377,8 +374,8 @@ VSS            0.16% (1.91 mV)  0.16% (1.86 mV)  0.16% (1.86 mV)  2.84% of the 3
 ============== ================ ================ ================ ===========================
 
 At 140 MHz the grade draws more current through the same straps and feed
-points. Its databases' drop (``signoff_enable_grade``,
-``signoff_enable_grade_metal``, ``signoff_enable_grade_eco``), and the
+points. Its databases' drop (``signoff_lead_grade``,
+``signoff_lead_grade_metal``, ``signoff_lead_grade_eco``), and the
 share of the budget that the largest of them leaves to the chip's grid,
 are:
 
@@ -421,7 +418,7 @@ the block are the chip's.
 The sign-off's DRC does not check density and says so in a note. The own
 density check runs the kit's density deck on the GDS of each filled
 database and gives these densities over the whole die, with no 800 um
-window outside its limits (``own_enable_base``, ``own_enable_grade``,
+window outside its limits (``own_enable_base``, ``own_lead_grade``,
 ``own_enable_compact``). The last column but one was measured with the
 kit's density deck on the GDS of the release 1.4 117 MHz base, which had
 no fill:
@@ -430,13 +427,13 @@ no fill:
 layer        117 MHz   140 MHz   compact   release 1.4     kit's range
              base      base                base, no fill
 ============ ========= ========= ========= =============== ============
-Activ        41.24%    41.25%    41.13%    32.34%          35 to 55%
+Activ        41.24%    41.24%    41.13%    32.34%          35 to 55%
 GatPoly      26.49%    26.42%    24.61%    24.80%          at least 15%
 Metal1       41.36%    41.37%    40.63%    25.59%          35 to 60%
-Metal2       38.33%    38.28%    36.55%    15.30%          35 to 60%
-Metal3       39.14%    38.96%    37.54%    18.87%          35 to 60%
-Metal4       39.94%    39.93%    39.37%    18.56%          35 to 60%
-Metal5       39.40%    39.15%    39.09%    12.89%          35 to 60%
+Metal2       38.33%    38.30%    36.55%    15.30%          35 to 60%
+Metal3       39.14%    39.06%    37.54%    18.87%          35 to 60%
+Metal4       39.94%    39.87%    39.37%    18.56%          35 to 60%
+Metal5       39.40%    39.16%    39.09%    12.89%          35 to 60%
 TopMetal1    35.00%    35.00%    35.01%    5.79%           25 to 70%
 ============ ========= ========= ========= =============== ============
 
@@ -451,11 +448,11 @@ check, are:
 =============================== ============== ============== ==============
 figure                          117 MHz base   140 MHz base   compact
 =============================== ============== ============== ==============
-setup slack without fill        +0.808 ns      +0.426 ns      +1.012 ns
-setup slack with fill           +0.725 ns      +0.413 ns      +0.955 ns
-hold slack without fill         +0.126 ns      +0.133 ns      +0.129 ns
-hold slack with fill            +0.127 ns      +0.134 ns      +0.126 ns
-memory read margin with fill    +1.662 ns      +0.413 ns      +1.854 ns
+setup slack without fill        +0.808 ns      +0.396 ns      +1.012 ns
+setup slack with fill           +0.725 ns      +0.294 ns      +0.955 ns
+hold slack without fill         +0.126 ns      +0.064 ns      +0.129 ns
+hold slack with fill            +0.127 ns      +0.081 ns      +0.126 ns
+memory read margin with fill    +1.662 ns      +0.383 ns      +1.854 ns
 =============================== ============== ============== ==============
 
 The worst setup slack lies at the slow corner and the worst hold slack at
@@ -472,7 +469,7 @@ layer over the whole die, so the chip's router keeps out, but its fill step
 must not honour those blockages. No SPEF of a revision holds the fill's
 capacitance, so the chip's timing must be run again with the fill
 extracted, against the revisions' setup slack of +0.808 ns (117 MHz
-weight), +0.806 ns (117 MHz decision gate) and +0.426 ns (both 140 MHz
+weight), +0.806 ns (117 MHz decision gate) and +0.396 ns (both 140 MHz
 revisions) from their whole sign-offs.
 
 Test
@@ -526,22 +523,22 @@ the compact derivative run with the gate enabled (THRESHOLD 32), and the
 figure                          117 MHz    117 MHz    117 MHz    140 MHz    140 MHz    140 MHz    compact
                                 base       weight     gate       base       weight     gate
 =============================== ========== ========== ========== ========== ========== ========== ==========
-total, SRAMs included           117.8 mW   117.7 mW   117.9 mW   140.6 mW   140.5 mW   140.7 mW   118.3 mW
+total, SRAMs included           117.8 mW   117.7 mW   117.9 mW   140.4 mW   140.3 mW   140.5 mW   118.3 mW
 SRAMs (kit's typical view)      33.6 mW    33.6 mW    33.6 mW    40.1 mW    40.1 mW    40.1 mW    33.6 mW
-standard cells at full load     86.88 mW   85.78 mW   85.67 mW   103.98 mW  102.69 mW  102.55 mW  87.02 mW
-standard cells while idle       3.07 mW    2.91 mW    3.07 mW    3.57 mW    3.40 mW    3.59 mW    3.28 mW
+standard cells at full load     86.88 mW   85.78 mW   85.67 mW   103.81 mW  102.52 mW  102.39 mW  87.02 mW
+standard cells while idle       3.07 mW    2.91 mW    3.07 mW    3.56 mW    3.39 mW    3.58 mW    3.28 mW
 idle share (limit 15%)          3.5%       3.4%       3.6%       3.4%       3.3%       3.5%       3.8%
 =============================== ========== ========== ========== ========== ========== ========== ==========
 
 Every figure is an estimate, since it rests on the typical corner alone and
 the SRAM figure on the kit's typical view. The totals and the SRAM figures
 come from the whole sign-offs (``signoff_enable_base``,
-``signoff_enable_metal``, ``signoff_enable_eco``, ``signoff_enable_grade``,
-``signoff_enable_grade_metal``, ``signoff_enable_grade_eco``,
+``signoff_enable_metal``, ``signoff_enable_eco``, ``signoff_lead_grade``,
+``signoff_lead_grade_metal``, ``signoff_lead_grade_eco``,
 ``signoff_enable_compact``), whose extraction passes over the fill. The
 standard-cell figures come from the own checks (``own_enable_base``,
-``own_enable_metal``, ``own_enable_eco``, ``own_enable_grade``,
-``own_enable_grade_metal``, ``own_enable_grade_eco``,
+``own_enable_metal``, ``own_enable_eco``, ``own_lead_grade``,
+``own_lead_grade_metal``, ``own_lead_grade_eco``,
 ``own_enable_compact``) on the typical parasitics, with the fill grounded
 in the three filled databases, so their figures include the fill's
 capacitance and the revisions' do not.

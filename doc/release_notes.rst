@@ -10,7 +10,9 @@ at that moment can be taken, dropped and counted in DROP_COUNT, with
 STATUS.DROP set, and the rest of that symbol is then dropped too once
 ENABLE is set again. It needs a window of about one core cycle while the
 block is being disabled. The seven databases below are laid out again
-from the corrected RTL (commit 68ea20b) and are not yet released.
+from the corrected RTL (commit 68ea20b) and are not yet released; the
+three of the 140 MHz grade are laid out a second time with their memory
+taps priced anew (commit 12415d4).
 
 ======================== ============ ============================================
 database                 state        whole sign-off
@@ -18,9 +20,9 @@ database                 state        whole sign-off
 117 MHz base             signed off   SIGNOFF PASS, 29 checks (``signoff_enable_base``)
 117 MHz weight           signed off   SIGNOFF PASS, 30 checks (``signoff_enable_metal``)
 117 MHz decision-gate    signed off   SIGNOFF PASS, 30 checks (``signoff_enable_eco``)
-140 MHz base             signed off   SIGNOFF PASS, 29 checks (``signoff_enable_grade``)
-140 MHz weight           signed off   SIGNOFF PASS, 30 checks (``signoff_enable_grade_metal``)
-140 MHz decision-gate    signed off   SIGNOFF PASS, 30 checks (``signoff_enable_grade_eco``)
+140 MHz base             signed off   SIGNOFF PASS, 29 checks (``signoff_lead_grade``)
+140 MHz weight           signed off   SIGNOFF PASS, 30 checks (``signoff_lead_grade_metal``)
+140 MHz decision-gate    signed off   SIGNOFF PASS, 30 checks (``signoff_lead_grade_eco``)
 compact derivative       signed off   SIGNOFF PASS, 29 checks (``signoff_enable_compact``)
 ======================== ============ ============================================
 
@@ -40,6 +42,14 @@ Changes since 1.4
   slightly larger and the floorplan rounds the core width up by one site;
   the chip must take the new abstract. The compact derivative keeps its
   outline. Every figure of the layouts is new (README, integration notes).
+* Memory clocks of the 140 MHz grade. Its tree prices the wire from a
+  memory's tap buffer to the memory's clock pin at 0.14 ps a micron, as
+  the grade's routed taps took, against 0.4 ps before, and aims at 0.8 ns.
+  The memories now lead their registers by 0.75 to 0.93 ns at the slow
+  corner in all three 140 MHz databases, against up to 1.065 ns, within
+  0.8 +- 0.2 ns. Their worst setup slack is now the memory read path
+  (+0.396 ns, against +0.426 ns), and their hold slack +0.064 ns (against
+  +0.133 ns).
 * Fill. The two bases and the compact derivative carry decap cells, Activ
   fill, metal fill on Metal1 to TopMetal1 and the kit's no-fill markers,
   and are signed off on their filled GDS; their slow views are timed with
@@ -63,9 +73,11 @@ Changes since 1.4
 Main figures
 ~~~~~~~~~~~~
 
-Every figure below is from the whole sign-offs ``signoff_enable_*`` and
-the own checks ``own_enable_*`` on the layouts of commit 7bdb751;
-the README gives the full tables.
+Every figure below is from the whole sign-offs and the own checks on the
+layouts of commit 7bdb751 (``signoff_enable_*``, ``own_enable_*``) for the
+117 MHz databases and the compact derivative, and of commit 12415d4
+(``signoff_lead_*``, ``own_lead_*``) for the 140 MHz ones; the README
+gives the full tables.
 
 ======================================== ============== ============== ============== ==============
 figure, 117 MHz                          base           weight         decision gate  compact
@@ -78,29 +90,26 @@ decision loop slack, slow corner         +0.818 ns      +0.951 ns      +0.948 ns
 static drop VDD / VSS                    0.22% / 0.16%  0.18% / 0.16%  0.18% / 0.16%  0.22% / 0.11% 
 power on the workload (estimate)         117.8 mW       117.7 mW       117.9 mW       118.3 mW      
 memory read margin, slow corner          +1.662 ns      +1.681 ns      +1.681 ns      +1.854 ns     
+memory clock lead, slow corner           0.65 to 0.97   0.65 to 0.95   0.65 to 0.95   0.83 to 0.99
 ======================================== ============== ============== ============== ==============
 
 ======================================== ============== ============== ==============
 figure, 140 MHz                          base           weight         decision gate
 ======================================== ============== ============== ==============
 die                                      5,007,448 um2  5,007,448 um2  5,007,448 um2 
-utilization                              52.71%         52.71%         52.78%        
-setup slack, slow corner                 +0.426 ns      +0.426 ns      +0.426 ns     
-hold slack                               +0.133 ns      +0.134 ns      +0.134 ns     
-decision loop slack, slow corner         +0.444 ns      +0.589 ns      +0.588 ns     
-static drop VDD / VSS                    0.24% / 0.20%  0.31% / 0.21%  0.31% / 0.21% 
-power on the workload (estimate)         140.6 mW       140.5 mW       140.7 mW      
-memory read margin, slow corner          +0.413 ns      +0.426 ns      +0.426 ns     
+utilization                              52.66%         52.66%         52.73%
+setup slack, slow corner                 +0.396 ns      +0.396 ns      +0.396 ns
+hold slack                               +0.064 ns      +0.064 ns      +0.065 ns
+decision loop slack, slow corner         +0.306 ns      +0.510 ns      +0.492 ns
+static drop VDD / VSS                    0.24% / 0.20%  0.31% / 0.21%  0.31% / 0.21%
+power on the workload (estimate)         140.4 mW       140.3 mW       140.5 mW
+memory read margin, slow corner          +0.383 ns      +0.396 ns      +0.396 ns
+memory clock lead, slow corner           0.75 to 0.93   0.75 to 0.93   0.75 to 0.93
 ======================================== ============== ============== ==============
 
 Open items
 ~~~~~~~~~~
 
-* The 140 MHz grade's memory clock lead at the slow corner reaches 1.065 ns
-  (and 1.059 and 1.059 ns in its weight and decision-gate
-  revisions, which keep its tree), above 0.8 +- 0.2 ns; the own clock
-  check fails on it in the three databases, and signoff/pending lists
-  them. The read margin and every sign-off check pass.
 * No release run from a clean checkout and no ``signoff run --release``
   has been made on these databases.
 * The four revisions carry no fill.
@@ -113,7 +122,17 @@ Known weaknesses
   release 1.4 base: Metal5 12.9% and TopMetal1 5.8% against 35% and 25%);
   the sign-off's DRC does not check density;
 * fill costs the 117 MHz base 0.083 ns of setup, the 140 MHz base
-  0.013 ns and the compact derivative 0.057 ns;
+  0.102 ns and the compact derivative 0.057 ns; with fill the 140 MHz
+  base's worst path is ``u_combine.beyond_far[2]`` to
+  ``u_combine.base_z[249]`` (+0.294 ns), without it the memory read path
+  of ``u_branch[1]`` bank 0 (+0.396 ns);
+* the 140 MHz databases' hold slack is +0.064 ns, at the fast corner from
+  ``in_data[100]`` to ``u_branch[1].u_unit.capture[48]``, against
+  +0.133 ns in their layouts at 7bdb751: at that corner the register's
+  clock arrives 0.148 ns after that of the port budget's reference
+  register, ``u_branch[2].u_unit.u_regen.w_carry[14]``; the flow's own
+  repair saw +0.14 ns at the route stage, and neither difference was
+  traced further;
 * the static drop on VDD differs between databases without a found cause:
   the filled 117 MHz base has 0.22% / 0.16% against 0.18% / 0.16% in its
   unfilled revisions, and the 140 MHz revisions 0.31% / 0.21% against
@@ -122,13 +141,16 @@ Known weaknesses
   1.4's (1,889.76 against 1,889.28 um), since the corrected netlist is
   slightly larger and the floorplan rounds the core width up by one site,
   so a chip that placed a release 1.4 database must take the new abstract;
-* the 140 MHz grade's tree aims the memory clocks at 0.7 ns because the
-  routed leads come out above the tree's own estimate, and it taps whole
-  buffer stages, so a lead moves in steps of 0.1 to 0.2 ns; the routed
-  leads spread over 0.3 ns (0.76 to 1.06 ns), and an aim of 0.6 ns gave
-  0.603 to 0.965 ns in the router's extraction, so no aim holds them
-  within 0.8 +- 0.2 ns with margin;
-* the worst clock slew, 0.416 ns at a bank's clock pin in the 140 MHz
+* the tree prices a memory tap by its Manhattan distance to the
+  memory's clock pin, so a tap whose wire runs round a macro comes out
+  later than priced (in the 140 MHz base, ``u_branch[1]`` bank 0 has
+  1,154 um of wire for 455 um of distance and the lowest lead, 0.753 ns),
+  and it taps whole buffer stages, so a lead lies between the aim and one
+  step above it; the 117 MHz databases and the compact derivative keep the
+  shared price of 0.4 ps a micron, about three times what the grade's
+  routed taps took, and their highest leads, 0.97 and 0.99 ns, lie within
+  0.03 and 0.01 ns of the window's top;
+* the worst clock slew, 0.429 ns at a bank's clock pin in the 140 MHz
   base at the slow corner, is judged only against the kit's Liberty
   limit; the constraints set no clock slew limit;
 * the weight revisions take only spares whose output pin no other net's
