@@ -126,6 +126,15 @@ parasitics after its sign-off, and ``make own_sdc_read``
 (``sdc_read_lead``) read the 28 delivered SDCs of the seven databases, 28
 of 28 passing with slacks equal within 1 ps.
 
+The weight revision's layout stage reads the grade's settings file, so the
+comment change of 35d9912 made it write its GDS again, with new dates in
+the header and the same DEF and netlist. Its whole sign-off therefore ran
+again on the GDS that the final commit builds
+(``signoff_lead_grade_metal_final``, at eb203c7, 19:15 to 19:49 UTC,
+33 min): SIGNOFF PASS, 30 checks, every figure in runs/signoff.csv
+unchanged. After ``make all`` at the final commit, each of the seven
+reports' input SHA-256 equals the build's files.
+
 ============================== ================ ========================== ==========
 database                       whole sign-off   time                       own checks
 ============================== ================ ========================== ==========
@@ -187,6 +196,14 @@ before): there the register's clock arrives 0.148 ns after that of the port
 budget's reference register, ``u_branch[2].u_unit.u_regen.w_carry[14]``. The
 flow saw +0.14 ns of hold at the route stage; neither difference was traced
 further.
+
+In the new layouts 29 output ports, 27 bits of ``out_data``, ``out_valid`` and
+one ``scan_out``, leave through delay cells (``sg13g2_dlygate4sd3_1`` or
+``sg13g2_dlygate4sd2_1``) that repair made of their port buffers. The slow
+view's ``out_valid`` arc is therefore 3.14 ns against 2.58 ns before, 0.914
+ns of it in the delay cell, and the worst output setup slack is +0.942 ns
+(+0.941 ns in the decision-gate revision) at ``out_data[15]``. Why repair
+needed them in this layout was not traced.
 
 The sign-off's comparison of the final netlist with the RTL leaves a few
 compare points of ``u_sequencer.hold_total`` to random cycles, as before:

@@ -668,6 +668,16 @@ not a result. Area is the design area of standard cells and macros.
      -  
      - 0
      - SIGNOFF PASS (30); own checks pass; 52.66%; leads 0.750 to 0.929 ns
+   * - signoff_lead_grade_metal_final
+     - 68ea20b and the weight patch
+     - eb203c7
+     - whole sign-off, GDS written again with new header dates
+     - +0.396
+     - 0.00
+     - +0.064
+     -  
+     - 0
+     - SIGNOFF PASS (30); the same figures as signoff_lead_grade_metal
    * - signoff_lead_grade_eco
      - 68ea20b and the three patches
      - 12415d4
