@@ -203,6 +203,13 @@ database         view         layout       difference
 compact          3.1489 ns    3.1471 ns    +0.0017 ns
 ================ ============ ============ ============
 
+In the three 140 MHz databases the port buffers of 27 bits of
+``out_data``, of ``out_valid`` and of one ``scan_out`` are delay cells that
+repair put there, so those outputs settle later in the cycle than the
+117 MHz databases' (``out_valid`` 3.14 ns after the clock port at the slow
+corner, in the view); the block still meets its output budget of 4.3 ns
+before the clock, with +0.942 ns at ``out_data[15]`` (``signoff_lead_grade``).
+
 Each timing view is written in a session with its corner alone, so that the
 fast view carries the fast clock-to-output, and from a copy of the SDC
 without its driving cells, which the chip gives itself. The views leave

@@ -133,6 +133,13 @@ Known weaknesses
   register, ``u_branch[2].u_unit.u_regen.w_carry[14]``; the flow's own
   repair saw +0.14 ns at the route stage, and neither difference was
   traced further;
+* in the 140 MHz databases 29 output ports (27 bits of ``out_data``,
+  ``out_valid`` and one ``scan_out``) leave through delay cells that
+  repair made of their port buffers, so the slow view's ``out_valid`` arc
+  is 3.14 ns against 2.58 ns in the layouts at 7bdb751, and the worst
+  output setup slack is +0.942 ns (+0.941 ns in the decision-gate
+  revision, ``out_data[15]``, slow corner); why repair needed them in the
+  new layout was not traced;
 * the static drop on VDD differs between databases without a found cause:
   the filled 117 MHz base has 0.22% / 0.16% against 0.18% / 0.16% in its
   unfilled revisions, and the 140 MHz revisions 0.31% / 0.21% against
