@@ -58,9 +58,9 @@ The mend
 --------
 
 ``flow/grade_140.tcl`` prices the grade's taps at 0.14 ps a micron of
-distance and aims at 0.8 ns. The 0.15 ns buffer delay stays. The base and
-the compact derivative keep the shared price of 0.4 ps a micron and their
-layouts; their leads stay within the window (0.65 to 0.97 ns and 0.83 to
+distance and aims at 0.8 ns. The 0.15 ns buffer delay stays. The 117 MHz
+databases and the compact derivative keep the shared price of 0.4 ps a
+micron and their layouts; their leads stay within the window (0.65 to 0.97 ns and 0.83 to
 0.99 ns in their own checks at 7bdb751).
 
 Three trials ran in scratch copies from the grade's placed database of
@@ -79,7 +79,7 @@ At 0.75 ns the decision memories found no tree net early enough, took the
 earliest, and came out at 0.62 to 0.64 ns. The tree takes the latest net
 that does not pass the aim, so a lead lies between the aim and one tap
 step above it; with the price now within a few tens of picoseconds of the
-router, the plan's own 0.8 ns is the aim. The build at eight threads
+router for taps that run straight, the plan's own 0.8 ns is the aim. The build at eight threads
 (``make all`` at 12415d4) gave the same route-stage leads as the trial,
 0.771 to 0.937 ns.
 
@@ -214,11 +214,13 @@ compare points of ``u_sequencer.hold_total`` to random cycles, as before:
 Failed or unchecked
 -------------------
 
-* The base and the compact derivative were not laid out again: they keep
-  the shared price of 0.4 ps a micron, and their leads (0.65 to 0.97 ns,
-  0.83 to 0.99 ns) lie within 0.03 and 0.01 ns of the window's top.
+* The 117 MHz databases and the compact derivative were not laid out
+  again: they keep the shared price of 0.4 ps a micron, and their leads
+  (0.65 to 0.97 ns, 0.83 to 0.99 ns) lie within 0.03 and 0.01 ns of the
+  window's top.
 * The tree prices Manhattan distance, so a tap routed round a macro comes
   out later than priced; this sets the grade's lowest lead.
 * No release run from a clean checkout and no ``signoff run --release``
   ran on these databases.
-* The hold path above was not traced beyond its report.
+* The hold path above was not traced beyond its report, nor why repair
+  made delay cells of 29 output port buffers.
