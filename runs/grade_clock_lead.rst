@@ -127,7 +127,7 @@ parasitics after its sign-off, and ``make own_sdc_read``
 of 28 passing with slacks equal within 1 ps.
 
 The weight revision's layout stage reads the grade's settings file, so the
-comment change of 35d9912 made it write its GDS again, with new dates in
+comment change of 64487ac made it write its GDS again, with new dates in
 the header and the same DEF and netlist. Its whole sign-off therefore ran
 again on the GDS that the final commit builds
 (``signoff_lead_grade_metal_final``, at eb203c7, 19:15 to 19:49 UTC,
